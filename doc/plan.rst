@@ -224,6 +224,15 @@ edge.
      - One pulse per header that left translated from a hit, and per walk
        started
 
+Payload outputs (``result_header``, ``result_domain``, ``result_status``,
+``gap_req_kind``, ``walk_req_level``, ``walk_req_entry`` and
+``walk_req_addr``) hold the value of their last transfer while their valid is
+low, and are undefined after reset until the first one. The top's request
+queue holds four reads of each host, so the partition starts with four walk
+credits. Entries that want a read at the same edge issue in round-robin order
+of entry number, starting after the entry that issued last (entry 0 first
+after reset).
+
 Credits and gaps
 ----------------
 
@@ -360,9 +369,13 @@ There is one clock, ``clk``, at 1.176 ns in ``func`` and 10 ns in ``shift``.
 Uncertainty is 35 ps for setup and 8 ps for hold. ``rst_n`` is synchronized
 by two flops in ``ptc_reset_sync`` and then passes two more registers to
 every partition and to the top's own logic, so all of them leave reset at one
-edge. Every register but the synchronizer has a synchronous reset. The AHB-Lite
-response logic takes the synchronized reset as an input and answers ERROR
-while it is asserted.
+edge. Control registers (valid bits, states, counters, credits and list
+pointers) have a synchronous reset. Payload registers have none, because a
+payload is only read under a valid bit that is reset. Station registers that
+copy a partition's valid pin have none either: they take the value of the
+partition's reset port register from the first edge of reset, and reset lasts
+four edges. The AHB-Lite response logic takes the synchronized reset as an
+input and answers ERROR while it is asserted.
 
 The partition clock pin is at the middle of the south edge. The partition is
 built for a clock arrival of 200 ps at that pin, with its own insertion at most

@@ -43,6 +43,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and clock gates get their test enable then"
 
+# The partition alone at its ports, for what the top cannot see of it: port
+# registers while their valid is low, and slots placed on exact edges
+[[extra_bench]]
+top = "ptc_host_tb"
+files = ["model/ptc_model.sv", "tb/ptc_tb_pkg.sv", "tb/ptc_host_tb_pkg.sv", "tb/ptc_host_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ports +seed=1", "+test=invalidate +seed=2", "+test=wait +seed=3"]
+
 [files]
 synth = "build/ptc_host/results/asap7/ptc_host/base/1_2_yosys.v"
 odb = "build/ptc_host/results/asap7/ptc_host/base/$stage.odb"

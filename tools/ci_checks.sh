@@ -23,8 +23,8 @@ step() {
 }
 
 # function
-step host-function signoff run signoff/ptc_host.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_ptc_host
-step top-function signoff run signoff/ptc_top.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_ptc_top
+step host-function signoff run signoff/ptc_host.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_ptc_host
+step top-function signoff run signoff/ptc_top.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_ptc_top
 
 # partition through global placement, floorplan and scan targets
 step host-floorplan make host-check NUM_CORES="$cores"
