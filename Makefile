@@ -10,6 +10,10 @@ help:
 	@echo "make model     Murphi models of the protocol (outside CI)"
 	@echo "make host-place / top-place   flow through placement"
 	@echo "make signoff   every level to GDS and the whole sign-off (outside CI)"
+	@echo "make four-state   no control output unknown after reset (in CI)"
+	@echo "make scan-sim     shift through every chain of the final netlists"
+	@echo "make own-checks   flat timing, clock report, area, Vt, floorplan and IR sum"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF, SDC and pin lists"
 
 include $(sort $(wildcard mk/*.mk))
 

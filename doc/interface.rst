@@ -457,6 +457,13 @@ be used in the first cycle that it allows. A reset clears every binding, every
 cache entry, every walk and every parked header, and the counters. Headers that
 were inside the instance are lost.
 
+At power-up, registers hold no defined value until reset has reached them.
+The valid and ready outputs above are 0 from the first rising edge with
+``rst_n`` low, but ``ahb_hreadyout`` is defined only from the second and
+``ahb_hresp`` from the third, so the AHB-Lite master must be held in its own
+reset for at least three edges of a power-up reset. A reset of a running
+instance has no such gap.
+
 Scan
 ----
 

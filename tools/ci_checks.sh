@@ -1,6 +1,7 @@
 #!/bin/bash
 # Checks of every landing: function at both levels, the partition through
-# global placement with its floorplan check, and early sign-off of both levels.
+# global placement with its floorplan check, early sign-off of both levels and
+# the four-state simulation after reset.
 # Every step runs, and the script fails at the end if any step failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -33,6 +34,9 @@ step host-floorplan make host-check NUM_CORES="$cores"
 step host-early signoff run signoff/ptc_host.toml --early "$host_results/3_3_place_gp.odb" -j "$cores"
 step top-synth make top-synth TOP_CORES="$cores"
 step top-early signoff run signoff/ptc_top.toml --early "$top_results/1_2_yosys.v" -j "$cores"
+
+# no control output unknown after reset
+step four-state make four-state
 
 if [ ${#failed[@]} -ne 0 ]; then
   echo "CI FAILED: ${failed[*]}"
