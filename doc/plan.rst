@@ -231,7 +231,9 @@ low, and are undefined after reset until the first one. The top's request
 queue holds four reads of each host, so the partition starts with four walk
 credits. Entries that want a read at the same edge issue in round-robin order
 of entry number, starting after the entry that issued last (entry 0 first
-after reset).
+after reset). An entry wants its level-1 read from edge 7 of the slot that
+allocated it, and its leaf read from the third edge after a present level-1
+entry arrives on ``walk_rsp_*``.
 
 Credits and gaps
 ----------------

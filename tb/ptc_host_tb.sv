@@ -17,6 +17,16 @@ module ptc_host_tb;
   // the output port register (edge 7)
   localparam int PLAIN_EDGES = 4;
 
+  // A walk asks for its directory read at the edge where a hit of the same
+  // slot would leave. An entry asks for its leaf read from the third edge
+  // after a present directory entry is driven on walk_rsp.
+  localparam int DIR_ASK_EDGES = PLAIN_EDGES + 1;
+  localparam int LEAF_ASK_EDGES = 3;
+
+  // edges of issued reads kept for the order check, far more than any wait
+  // for a credit
+  localparam int ISSUE_HISTORY = 512;
+
   // an invalidation slot is followed by three empty slots
   localparam int INVALIDATION_QUIET = 3;
 
@@ -143,6 +153,10 @@ module ptc_host_tb;
   read_item reads[$];
   int entry_state[ENTRIES];
   bit [28:0] entry_leaf[ENTRIES];
+  longint leaf_since[ENTRIES];
+  longint relookup_edges[$];
+  issue_t issues[$];
+  int last_issued = ENTRIES - 1;
   int take_pct = 100;
   int latency_min = 2;
   int latency_max = 20;
@@ -442,13 +456,50 @@ module ptc_host_tb;
     end
   endtask
 
-  // every table read names an entry with no read outstanding, and a leaf read
-  // follows a present directory entry of the same entry
+  // Which slot allocated an entry is not visible at the ports, so we take the
+  // latest slot that could have: a header of the key still inside, or a
+  // relookup gap. The entry has wanted its directory read at least from that
+  // slot's ask edge on.
+  function automatic longint walk_start(bit [40:0] address);
+    longint latest = -1;
+    foreach (pending[s])
+      if (pending[s].mode == MODE_TRANSLATE && dir_word(pending[s].header[35:0], pending[s].dir_base) == address &&
+          pending[s].sent + DIR_ASK_EDGES <= edge_count && pending[s].sent + DIR_ASK_EDGES > latest)
+        latest = pending[s].sent + DIR_ASK_EDGES;
+    foreach (relookup_edges[i])
+      if (relookup_edges[i] + DIR_ASK_EDGES <= edge_count && relookup_edges[i] + DIR_ASK_EDGES > latest)
+        latest = relookup_edges[i] + DIR_ASK_EDGES;
+    return (latest < 0) ? edge_count : latest;
+  endfunction
+
+  function automatic bit passed_over(int entry, issue_t issue);
+    for (int e = (issue.previous + 1) % ENTRIES; e != issue.entry; e = (e + 1) % ENTRIES)
+      if (e == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // round robin from the entry after the last one that issued
+  task automatic check_order(int entry, longint since);
+    foreach (issues[i])
+      if (issues[i].at >= since && passed_over(entry, issues[i]))
+        fail($sformatf("entry %0d issued a table read at edge %0d, after entry %0d, while entry %0d had wanted one since edge %0d",
+                       issues[i].entry, issues[i].at, issues[i].previous, entry, since));
+    issues.push_back('{edge_count, entry, last_issued});
+    last_issued = entry;
+    while (issues[0].at < edge_count - ISSUE_HISTORY)
+      void'(issues.pop_front());
+  endtask
+
+  // every table read names an entry with no read outstanding, a leaf read
+  // follows a present directory entry of the same entry, and reads wanted at
+  // one edge issue in round-robin order
   task automatic monitor_walk();
     if (walk_req_valid) begin
       read_item read = new();
       int entry = int'(walk_req_entry);
       bit known = 1'b0;
+      longint since = edge_count;
       read.level = walk_req_level;
       read.entry = entry;
       read.address = walk_req_addr;
@@ -463,17 +514,22 @@ module ptc_host_tb;
             known = 1'b1;
         if (!known)
           fail($sformatf("directory read at %h belongs to no waiting header", {walk_req_addr, 3'b000}));
+        since = walk_start(walk_req_addr);
         entry_state[entry] = 1;
         dir_reads++;
         walks_total++;
       end else begin
-        if (entry_state[entry] != 2)
+        if (entry_state[entry] != 2) begin
           fail($sformatf("entry %0d asked for a leaf read without a present directory entry", entry));
-        else if (walk_req_addr[43:15] != entry_leaf[entry])
-          fail($sformatf("entry %0d read its leaf at %h, outside the leaf table at %h", entry, {walk_req_addr, 3'b000},
-                         {entry_leaf[entry], 15'd0}));
+        end else begin
+          since = leaf_since[entry];
+          if (walk_req_addr[43:15] != entry_leaf[entry])
+            fail($sformatf("entry %0d read its leaf at %h, outside the leaf table at %h", entry, {walk_req_addr, 3'b000},
+                           {entry_leaf[entry], 15'd0}));
+        end
         entry_state[entry] = 3;
       end
+      check_order(entry, since);
       walk_queue.push_back(read);
       walk_known = 1'b1;
       last_walk_level = walk_req_level;
@@ -564,6 +620,11 @@ module ptc_host_tb;
     lookup_mode = noise[1:0];
     lookup_dir_base = noise[26:2];
     since_relookup = (kind == KIND_RELOOKUP) ? 0 : since_relookup + 1;
+    if (kind == KIND_RELOOKUP) begin
+      relookup_edges.push_back(edge_count);
+      if (relookup_edges.size() > 16)
+        void'(relookup_edges.pop_front());
+    end
     if (item == null)
       return;
     lookup_header = item.header;
@@ -671,6 +732,7 @@ module ptc_host_tb;
       if (!read.level && !read.error && read.data[0]) begin
         entry_state[read.entry] = 2;
         entry_leaf[read.entry] = read.data[43:15];
+        leaf_since[read.entry] = edge_count + LEAF_ASK_EDGES;
       end else begin
         entry_state[read.entry] = 0;
       end
@@ -794,6 +856,9 @@ module ptc_host_tb;
     walk_queue.delete();
     reads.delete();
     stale_leaves.delete();
+    relookup_edges.delete();
+    issues.delete();
+    last_issued = ENTRIES - 1;
     for (int e = 0; e < ENTRIES; e++)
       entry_state[e] = 0;
     for (int k = 0; k < 4; k++)

@@ -60,4 +60,11 @@ package ptc_host_tb_pkg;
     bit [63:0] data;
   endclass
 
+  // a table read seen on walk_req, and the entry that issued the one before
+  typedef struct {
+    longint at;
+    int entry;
+    int previous;
+  } issue_t;
+
 endpackage
