@@ -5,7 +5,8 @@
 # the netlist as it was stops after synthesis. The flow's own rules go by timestamps,
 # which a fresh checkout resets, so only its unconditional do- steps are called.
 
-NUM_CORES ?= 4
+# Pinned, so that runs compare
+NUM_CORES := 8
 
 # Paths are relative to the project's root, so that keys survive a move
 host_config  := flow/ptc_host/config.mk
@@ -17,16 +18,36 @@ host_orfs     = $(if $(FLOW_HOME),,$(error FLOW_HOME is not set)) \
                 DESIGN_CONFIG=$(CURDIR)/$(host_config) WORK_HOME=$(CURDIR)/$(host_work) \
                 NUM_CORES=$(NUM_CORES)
 
+# Settings by stage
+# The configuration is cut at its headings for the clock tree, global route,
+# detailed route and final stages, and each stage's key takes its own part, so
+# that a setting of a late stage leaves the earlier ones standing.
+host_parts := early cts grt route final
+host_part   = $(host_stamps)/config.$(1).mk
+
+$(foreach part,$(host_parts),$(call host_part,$(part))): $(host_stamps)/config.%.mk: $(host_config) host-force
+	@mkdir -p $(@D)
+	@awk -v want=$* '/^# Clock tree$$/ { part = "cts" } /^# Global route$$/ { part = "grt" } \
+	  /^# Detailed route$$/ { part = "route" } /^# Final$$/ { part = "final" } \
+	  (part == "" ? "early" : part) == want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Inputs of each stage
-host_synth_inputs := $(host_config) flow/scripts/host_synth.tcl constraints/ptc_host.sdc \
+host_synth_inputs := $(call host_part,early) flow/scripts/host_synth.tcl constraints/ptc_host.sdc \
                      $(sort $(wildcard rtl/*.sv))
-host_floorplan_inputs := $(host_results)/1_2_yosys.v $(host_config) flow/ptc_host/pin_order.txt \
+host_floorplan_inputs := $(host_results)/1_2_yosys.v $(call host_part,early) flow/ptc_host/pin_order.txt \
                          flow/scripts/host_floorplan.tcl flow/scripts/host_tapcell.tcl \
                          flow/scripts/host_pdn.tcl flow/scripts/host_pins.tcl \
                          flow/scripts/host_scan.tcl
 host_gp_inputs    := $(host_stamps)/floorplan.key flow/scripts/host_gp_checks.tcl \
                      flow/scripts/host_scan_chains.tcl
 host_place_inputs := $(host_stamps)/gp.key
+host_cts_inputs   := $(host_stamps)/place.key $(call host_part,cts) constraints/ptc_host.sdc \
+                     flow/scripts/host_cts.tcl flow/scripts/host_cts_repair.tcl
+host_grt_inputs   := $(host_stamps)/cts.key $(call host_part,grt) flow/scripts/host_grt_layers.tcl \
+                     flow/scripts/host_grt.tcl
+host_route_inputs := $(host_stamps)/grt.key $(call host_part,route)
+host_final_inputs := $(host_stamps)/route.key $(call host_part,final) flow/scripts/host_final.tcl
 
 # A key holds the hashes of a stage's inputs and is rewritten only when they change
 define host_key
@@ -35,7 +56,7 @@ $(host_stamps)/$(1).key: $$(host_$(1)_inputs) host-force
 	@sha1sum $$(filter-out host-force,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach stage,synth floorplan gp place,$(eval $(call host_key,$(stage))))
+$(foreach stage,synth floorplan gp place cts grt route final,$(eval $(call host_key,$(stage))))
 
 host_missing = $(if $(wildcard $(host_results)/$(1)),,host-force)
 
@@ -64,11 +85,35 @@ $(host_stamps)/place.done: $(host_stamps)/place.key $(call host_missing,3_place.
 	$(host_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-.PHONY: host-synth host-floorplan host-gp host-place host-check host-force
+$(host_stamps)/cts.done: $(host_stamps)/cts.key $(call host_missing,4_cts.odb) | $(host_stamps)/place.done
+	$(host_orfs) do-cts
+	touch $@
+
+$(host_stamps)/grt.done: $(host_stamps)/grt.key $(call host_missing,5_1_grt.odb) | $(host_stamps)/cts.done
+	$(host_orfs) do-5_1_grt
+	touch $@
+
+$(host_stamps)/route.done: $(host_stamps)/route.key $(call host_missing,5_route.odb) \
+                           | $(host_stamps)/grt.done
+	$(host_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The final stage writes the database, netlist, SPEF and SDC, then the GDS
+$(host_stamps)/final.done: $(host_stamps)/final.key $(call host_missing,6_final.gds) \
+                           | $(host_stamps)/route.done
+	$(host_orfs) do-finish do-gds
+	touch $@
+
+.PHONY: host-synth host-floorplan host-gp host-place host-cts host-grt host-route host-final
+.PHONY: host-check host-force
 host-synth: $(host_stamps)/synth.done
 host-floorplan: $(host_stamps)/floorplan.done
 host-gp: $(host_stamps)/gp.done
 host-place: $(host_stamps)/place.done
+host-cts: $(host_stamps)/cts.done
+host-grt: $(host_stamps)/grt.done
+host-route: $(host_stamps)/route.done
+host-final: $(host_stamps)/final.done
 
 # Floorplan and scan targets, on the globally placed partition
 host-check: host-gp

@@ -92,7 +92,8 @@ foreach macro [concat $tags $datas] {
   if {[$macro getOrient] ne $expected} {
     fail "$name has orientation [$macro getOrient], expected $expected"
   }
-  if {[$box yMax] != [$core yMax]} {
+  # The row may stand up to one M4 track pitch low, so that the pins are on track
+  if {[$box yMax] > [$core yMax] || [$core yMax] - [$box yMax] >= 0.048 * $dbu} {
     fail "$name is not flush with the north edge (top at [um [$box yMax]] um)"
   }
   if {[$macro getPlacementStatus] ne "FIRM"} {

@@ -90,3 +90,26 @@ export MAX_ROUTING_LAYER = M6
 # Hold inside a block reads a few ps worse in flat timing than alone, so repair
 # leaves 10 ps.
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Timing repair runs in our POST_CTS_TCL, after the SDC is read again with the
+# tree built, so that port delays count from the registers' mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST  = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The clock gates stand in for leaf buffers, so clk is the only net that gets a
+# tree. The gates are the builder's macro sinks, and its stock clusters for them
+# (4 within 84 um) made that tree about 40 ps deeper.
+export CTS_ARGS      = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                       -clk_nets clk -macro_clustering_size 10 -macro_clustering_max_diameter 40
+export PRE_CTS_TCL   = $(HOST_ROOT)/flow/scripts/host_cts.tcl
+export POST_CTS_TCL  = $(HOST_ROOT)/flow/scripts/host_cts_repair.tcl
+export HOST_CONSTRAINTS = $(HOST_ROOT)/constraints/ptc_host.sdc
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL  = $(HOST_ROOT)/flow/scripts/host_grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOST_ROOT)/flow/scripts/host_grt.tcl
+
+# Detailed route
+
+# Final
+export POST_FINAL_REPORT_TCL = $(HOST_ROOT)/flow/scripts/host_final.tcl

@@ -34,10 +34,20 @@ set way_width [expr {$tag_width + $channel + $data_width}]
 set row_width [expr {4 * $way_width}]
 set row_left [snap_to_site [expr {([$core xMin] + [$core xMax] - $row_width) / 2}]]
 
+# The SRAMs' M4 pins stand on the same 48 nm pitch from the macro's origin as
+# the M4 tracks do from the die's, so the row's bottom edge goes on a multiple
+# of the pitch, just below flush with the north edge. Flush (12.27 um), every
+# pin was 30 nm off its track, and the router found no way into some of them
+# (DRT-0255).
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] \
+  track_origin track_count track_pitch
+set height [[[lindex $datas 0] getMaster] getHeight]
+set bottom [expr {([$core yMax] - $height) / $track_pitch * $track_pitch}]
+
 foreach tag $tags data $datas {
   set way [lsearch $tags $tag]
   set x [expr {$row_left + $way * $way_width}]
-  set top [$core yMax]
+  set top [expr {$bottom + $height}]
 
   $tag setOrient MY
   $tag setLocation $x [expr {$top - [[$tag getMaster] getHeight]}]
@@ -49,4 +59,12 @@ foreach tag $tags data $datas {
   $data setPlacementStatus FIRM
 
   puts "way $way: [$tag getName] at [expr {$x / double($dbu)}], [$data getName] at [expr {$data_x / double($dbu)}]"
+
+  # Channel kept free of cells
+  # The two SRAMs bring 218 pins into the channel on M4, and the router
+  # could not reach some of them past the 660 cells that the placer had put
+  # there. The cells that serve the pins stand in the band below instead. The
+  # tap step removes the channel's rows under this blockage.
+  odb::dbBlockage_create $block [expr {$x + $tag_width}] [expr {$top - [[$tag getMaster] getHeight]}] \
+    $data_x $top
 }

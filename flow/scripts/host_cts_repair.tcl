@@ -1,0 +1,93 @@
+# Timing repair of ptc_host once the clock tree is built
+
+set block [ord::get_db_block]
+
+# SRAM clock pins onto the register tree
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# above the leaf of the nearest flop, so that it is clocked with the flops
+# rather than a buffer later. Hung on the leaf itself, three SRAMs slowed one
+# leaf by 190 ps.
+set sram_index 0
+foreach entry $::host_sram_clocks {
+  lassign $entry pin flops
+  lassign [pin_centre $pin] x y
+  set best ""
+  foreach flop $flops {
+    lassign [pin_centre $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best getNet] getFirstOutput]
+  set leaf_buffer [$leaf getInst]
+  set branch [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$pin getInst] getName]/clk by [$buffer getName] from [$branch getName]"
+  incr sram_index
+}
+
+# Constraints with the built tree
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(HOST_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate sizes
+# Each gate takes the smallest size that keeps its output slew within 45 ps at
+# the slow corner, so that the flops' clock slew stays inside the limit at the
+# typical one.
+set gate_sizes [lmap size {ICGx4 ICGx5 ICGx6p67DC ICGx8DC} {[ord::get_db] findMaster ${size}_ASAP7_75t_L}]
+set sized {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [sta::find_pin "[$inst getName]/GCLK"]
+  foreach master $gate_sizes {
+    $inst swapMaster $master
+    if {[get_property $output slew_max] <= 45} {
+      break
+    }
+  }
+  dict incr sized [$master getName]
+}
+puts "Clock gate sizes: $sized"
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup at the slow corner, then hold at the fast one
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

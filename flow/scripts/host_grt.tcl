@@ -1,0 +1,2 @@
+# Supplies of the cells that global-route repair added
+global_connect
