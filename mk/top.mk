@@ -1,6 +1,7 @@
 # ptc_top through placement, with ptc_host as a hardened block
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-early top-image top-clean top-force
+.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final \
+  top-bumps top-early top-image top-clean top-force
 
 TOP_BUILD := build/ptc_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/ptc_top/base
@@ -40,8 +41,8 @@ top-synth: $(TOP_RESULTS)/1_2_yosys.v
 # Each Liberty view is written in a session of its own with one corner loaded,
 # from the libraries that the partition's flow names for that corner.
 TOP_ABSTRACT_INPUTS := $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).odb \
-  $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc flow/ptc_host/config.mk \
-  flow/scripts/top_abstract.tcl
+  $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc $(wildcard $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).spef) \
+  flow/ptc_host/config.mk flow/scripts/top_abstract.tcl
 $(eval $(call top_stamp,abstract,$(TOP_ABSTRACT_INPUTS)))
 
 TOP_HOST_CORNERS := slow fast typical
@@ -52,6 +53,7 @@ host_libs_typical := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
 $(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
 	mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/ptc_host_*.latency
 	grep -v '^set_driving_cell' $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc > $(TOP_VIEWS)/ptc_host.sdc
 	$(foreach corner,$(TOP_HOST_CORNERS),\
 	  HOST_CORNER=$(corner) HOST_WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
@@ -69,7 +71,7 @@ top-abstract: $(TOP_HOST_VIEWS)
 # Floorplan, from the netlist and the partition's abstract
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOST_VIEWS) flow/ptc_top/config.mk \
   flow/scripts/top_outline.tcl flow/scripts/top_pins.tcl flow/scripts/top_floorplan.tcl \
-  flow/scripts/top_pdn.tcl
+  flow/scripts/top_pdn.tcl flow/scripts/top_scan.tcl
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 
 # The link only warns of a partition pin that the abstract lacks, so a netlist
@@ -86,13 +88,59 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement
 TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-  flow/ptc_top/config.mk flow/scripts/top_global_place.tcl
+  flow/ptc_top/config.mk flow/scripts/top_global_place.tcl flow/scripts/top_scan_chains.tcl
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha1
 	$(TOP_FLOW) do-place
 
 top-place: $(TOP_RESULTS)/3_place.odb
+
+# Clock tree, with scan shift and functional timing repaired after it
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+  $(wildcard constraints/ptc_top_*.sdc) $(wildcard $(TOP_VIEWS)/ptc_host_*.latency) \
+  flow/ptc_top/config.mk flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts.sha1
+	$(TOP_FLOW) do-cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global route, with repair on its parasitics
+TOP_GRT_INPUTS := $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/ptc_top/config.mk \
+  flow/scripts/top_global_route.tcl
+$(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha1
+	$(TOP_FLOW) do-grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route and fill cells
+TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb flow/ptc_top/config.mk flow/scripts/top_detail_route.tcl
+$(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha1
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Final database, parasitics, netlist and GDS with the partitions' GDS merged
+TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+  $(HOST_RESULTS)/6_final.gds flow/ptc_top/config.mk flow/scripts/top_layer_rc.tcl
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.sha1
+	$(TOP_FLOW) do-finish do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds
+
+# Supply bumps for sign-off's power sources, from the grid as built
+top-bumps: $(TOP_RESULTS)/3_place.odb
+	ODB_FILE=$< BUMPS_FILE=$(TOP_BUILD)/bumps.toml \
+	  openroad -no_init -no_splash -exit flow/scripts/top_bumps.tcl
+	@echo "written $(TOP_BUILD)/bumps.toml"
 
 # Early sign-off and picture of the placed top, as it stands
 top-early:

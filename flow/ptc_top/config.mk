@@ -62,6 +62,12 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/scripts/top_pdn.tcl
 
+# Scan
+# Flops are swapped for their scan twins on the floorplan, so that placement
+# sizes the rows for them, and stitched once they are placed.
+export POST_FLOORPLAN_TCL = flow/scripts/top_scan.tcl
+export TOP_SCAN_CHAINS = $(WORK_HOME)/scan_chains.txt
+
 # Placement
 # The placer's congestion estimate counts the tiles over the partitions as
 # overflowing (two thirds of all tiles), while a global route of such a
@@ -69,6 +75,27 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
+
+# Clock tree
+# The trunk to the partitions and the feeds of the top's register trees are
+# built by script. The tool builds only the trees below the taps, and timing is
+# repaired after the tree against the committed constraints, whose port
+# budgets count from the built tree's mean arrival.
+export PRE_CTS_TCL = flow/scripts/top_clock_trunk.tcl
+export POST_CTS_TCL = flow/scripts/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = constraints/ptc_top_func.sdc
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_PARTITION_ARRIVAL = 200
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Signals and clocks stay on M7 and below, under the M8 and M9 supply mesh.
+# Global routing is given M8 without capacity, so that M7 stays open over the
+# partitions, and detailed routing is held to M7.
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/top_detail_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl

@@ -26,6 +26,15 @@ if {$::env(HOST_CLOCK_BUILT)} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# The partition's own insertion, the mean arrival at its registers from the
+# clock pin, for the top's tree to balance against (ps)
+if {$::env(HOST_CLOCK_BUILT)} {
+  source /opt/signoff/sdc.tcl
+  set insertion [open $::env(HOST_VIEWS)/ptc_host_$::env(HOST_CORNER).latency w]
+  puts $insertion [format %.1f [mean_clock_arrival clk]]
+  close $insertion
+}
+
 write_timing_model -library_name ptc_host_$::env(HOST_CORNER) \
   $::env(HOST_VIEWS)/ptc_host_$::env(HOST_CORNER).lib
 

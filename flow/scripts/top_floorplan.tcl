@@ -73,7 +73,9 @@ foreach way [instances_of fakeram_256x64] {
 # Every register that takes a partition's output or drives its input on the
 # west or east edge, directly or through buffers and inverters, is held in a
 # band beside that edge during global placement. Paths across the boundary
-# then stay short, and alike for all four partitions.
+# then stay short, and alike for all four partitions. The registers of the
+# south edge's reset pin are held in the channel below the partition, so that
+# the reset net never has to cross a partition.
 proc registers_on {net} {
   set found {}
   set pending [list $net]
@@ -106,14 +108,21 @@ set band [ord::microns_to_dbu $::env(TOP_STATION_BAND)]
 set edge_margin [ord::microns_to_dbu 1]
 foreach host $hosts {
   set bbox [$host getBBox]
-  foreach side {west east} {
+  foreach side {west east south} {
     set name [$host getName]_$side
     set stations [odb::dbRegion_create $block $name]
     $stations setRegionType INCLUSIVE
-    if {$side eq "west"} {
-      odb::dbBox_create $stations [expr {[$bbox xMin] - $band}] [$bbox yMin] [$bbox xMin] [$bbox yMax]
-    } else {
-      odb::dbBox_create $stations [$bbox xMax] [$bbox yMin] [expr {[$bbox xMax] + $band}] [$bbox yMax]
+    switch $side {
+      west {
+        odb::dbBox_create $stations [expr {[$bbox xMin] - $band}] [$bbox yMin] [$bbox xMin] [$bbox yMax]
+      }
+      east {
+        odb::dbBox_create $stations [$bbox xMax] [$bbox yMin] [expr {[$bbox xMax] + $band}] [$bbox yMax]
+      }
+      south {
+        odb::dbBox_create $stations [$bbox xMin] [expr {max([$bbox yMin] - $band, [[$block getCoreArea] yMin])}] \
+          [$bbox xMax] [$bbox yMin]
+      }
     }
     set group [odb::dbGroup_create $stations $name]
     foreach iterm [$host getITerms] {
@@ -123,7 +132,9 @@ foreach host $hosts {
         continue
       }
       if {($side eq "west" && $pin_x > [$bbox xMin] + $edge_margin)
-          || ($side eq "east" && $pin_x < [$bbox xMax] - $edge_margin)} {
+          || ($side eq "east" && $pin_x < [$bbox xMax] - $edge_margin)
+          || ($side eq "south" && ($pin_y > [$bbox yMin] + $edge_margin
+                                   || [llength [$net getBTerms]] > 0))} {
         continue
       }
       foreach inst [registers_on $net] {

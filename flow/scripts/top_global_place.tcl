@@ -9,3 +9,6 @@ foreach region [[ord::get_db_block] getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# Scan chains
+source flow/scripts/top_scan_chains.tcl
