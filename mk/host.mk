@@ -126,3 +126,11 @@ host-image: host-place
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/host_image.tcl
 	klayout -zz -rd source=$(host_work)/placed.png -rd target=doc/images/ptc_host_placed.png \
 	  -rd width=1000 -r flow/scripts/host_image_scale.py
+
+# Picture of the routed partition
+.PHONY: host-image-routed
+host-image-routed: host-final
+	HOST_ODB=$(host_results)/6_final.odb HOST_IMAGE=$(host_work)/routed.png HOST_IMAGE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/scripts/host_image.tcl
+	klayout -zz -rd source=$(host_work)/routed.png -rd target=doc/images/ptc_host_routed.png \
+	  -rd width=1000 -r flow/scripts/host_image_scale.py

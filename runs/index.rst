@@ -2,10 +2,11 @@ Runs
 ====
 
 One row per run that reached a stage worth recording. Slack is the worst over
-the slow (setup) and fast (hold) corners as the flow reports it after
-placement, with ideal clocks, 5% derates, 35 ps setup and 8 ps hold
-uncertainty; it is an estimate, since the SRAMs have a typical view only and no
-clock tree is built yet. Overflow and DRC are blank until a run is routed.
+the slow (setup) and fast (hold) corners as the flow reports it at the stage
+reached, with 5% derates, 35 ps setup and 8 ps hold uncertainty: ideal clocks
+up to placement, the built tree and estimated parasitics after it, extracted
+parasitics at the final stage. Every figure is an estimate, since the SRAMs
+have a typical view only. DRC is the router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +78,94 @@ clock tree is built yet. Overflow and DRC are blank until a run is routed.
      -
      - 26,654 and 5,662 taps
      - 4,179 with taps (72.8% with partitions)
+   * - 07
+     - ptc_host
+     - commit 7d7edde
+     - global route, stopped
+     - +6.2
+     - 0
+     - +7.3
+     - not cleared
+     -
+     - 6,753 hold buffers
+     -
+   * - 08
+     - ptc_host
+     - commit 7d7edde
+     - detailed route, failed
+     - +0.2
+     - 0
+     - +9.4
+     - 0
+     - DRT-0255
+     - 5,504 hold buffers
+     -
+   * - 09
+     - ptc_host
+     - commit 7d7edde
+     - detailed route, failed
+     - +0.3
+     - 0
+     -
+     - 0
+     - DRT-0255
+     - 5,397 hold buffers
+     - 9,748 (57% with SRAMs)
+   * - 10
+     - ptc_host
+     - commit 7d7edde
+     - final, GDS
+     - -56.8
+     - -8,661
+     - -4.1
+     - 0
+     - 0
+     - 38,199 with 4,874 hold buffers (6.5% of cell area)
+     - 5,449 of cells, 9,705 with SRAMs (57%), SLVT 14.0%
+   * - 11
+     - ptc_top
+     - commit 7d7edde, placed partition's views
+     - global route, failed
+     - +14.2
+     - 0
+     - -4.3
+     - 673
+     -
+     - 9,137 hold buffers
+     -
+   * - 12
+     - ptc_top
+     - commit 7d7edde, placed partition's views
+     - global route, failed
+     - -9.1
+     - -14.6
+     - -35.8
+     - 572
+     -
+     - 9,470 hold buffers
+     -
+   * - 13
+     - ptc_top
+     - commit 7d7edde, placed partition's views
+     - global route, failed
+     - -2.1
+     - -2.4
+     - +3.8
+     - 24
+     -
+     - 16,907 hold buffers
+     -
+   * - 14
+     - ptc_top
+     - commit 7d7edde, placed partition's views
+     - global route
+     - +4.7
+     - 0
+     - +5.0
+     - 0
+     -
+     - 14,886 hold buffers
+     -
 
 Records
 -------
@@ -86,3 +175,5 @@ Records
    01_sizing
    04_top_trial
    06_grid_trial
+   07_host_route
+   11_top_route

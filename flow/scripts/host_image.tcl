@@ -5,6 +5,8 @@
 read_db $::env(HOST_ODB)
 
 set options {}
+# Routed layers are shown on request (HOST_IMAGE_WIRES=1)
+set wires [expr {[info exists ::env(HOST_IMAGE_WIRES)] && $::env(HOST_IMAGE_WIRES)}]
 foreach {control value} {
   Layers/* false
   Nets/* false
@@ -15,6 +17,11 @@ foreach {control value} {
   {Misc/Scale bar} true
 } {
   lappend options -display_option [list $control $value]
+}
+if {$wires} {
+  foreach {control value} {Layers/* true Nets/* true Nets/Power false Nets/Ground false} {
+    lappend options -display_option [list $control $value]
+  }
 }
 
 set block [ord::get_db_block]
