@@ -37,6 +37,7 @@ commit 0b95f94.
 | Partition setup at SS, routed, extracted | 0 or better | -56.8 ps (TNS -8.66 ns) | run 10, flow's final report |
 | Partition hold at FF, routed, extracted | 0 or better | -4.1 ps | run 10, flow's final report |
 | Partition clock insertion and skew at SS | at most 300 ps and 50 ps | 192 to 340 ps, 148 ps | run 10, flow's final report |
+| Partition timing sign-off (`signoff --only timing`) | SIGNOFF PASS | FAIL: slack (setup -56.8 ps, hold -2.4 ps), electrical (97 slew misses, 7 unbuffered scan_in ports), clocks (one port register 59.5 ps from the mean) | run 10, runs/excerpts/ptc_host_run10_signoff_timing.txt |
 | Partition router violations | none | 0 | run 10 |
 | Partition hold buffers | under 10% of cell area | 6.5% (4,874 buffers) | run 10 |
 | SLVT share | at most 32% of cells | 14.0% (partition) | run 10 |
