@@ -386,9 +386,13 @@ built for a clock arrival of 200 ps at that pin, with its own insertion at most
 Floorplan
 ---------
 
-A partition is about 315 by 54 um. Its eight SRAMs stand in one row flush with
+A partition is about 315 by 54 um. Its eight SRAMs stand in one row along
 the north edge, tag and data of one way side by side with their pin edges
 facing a shared channel, over a logic band of 12 um, with logic at both ends.
+The row's bottom edge is on the 48 nm M4 track pitch, 30 nm below flush, so
+that the SRAMs' M4 pins lie on their tracks; off the tracks, the router found
+no way into some of them. The pin channels hold no rows, so the cells that
+serve the SRAM pins stand in the band below.
 The top is about 395 by 262 um, with the four partitions stacked at R0 in one
 column, ``u_host0`` at the north, channels of at most 12 um between them,
 and the west and east strips beside them. Partitions route to M6 and the top
