@@ -9,6 +9,7 @@ module ptc_dir_cache
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        sync_rst_n,
 
   // lookup from the arbiter
   input  logic                        lookup_valid,
@@ -43,6 +44,16 @@ module ptc_dir_cache
   input  logic                        clear,
   output logic                        old_reads
 );
+
+  // Checks start once the reset has acted. Before the first edge every
+  // register may hold anything; from the second edge the synchronized reset
+  // is low until rst_n rises, and the unit's own reset follows it. Only the
+  // assertions read this flag, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
 
   localparam int CACHE_WAYS = 2;
   localparam int READS = 16;
@@ -308,9 +319,9 @@ module ptc_dir_cache
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (read_match & (read_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(miss_taken && read_full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(response_valid && read_match == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) (read_match & (read_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(miss_taken && read_full));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(response_valid && read_match == '0));
 
   // fill on a present response of the current generation
   logic                 fill_next;

@@ -31,6 +31,16 @@ module ptc_egress
   output logic [2:0]                        host_req_status
 );
 
+  // Checks start once the reset has acted. Before the first edge every
+  // register may hold anything; from the second edge the synchronized reset
+  // is low until rst_n rises, and the unit's own reset follows it. Only the
+  // assertions read this flag, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   localparam int QUEUE_DEPTH = EGRESS_DEPTH - 1;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -76,7 +86,7 @@ module ptc_egress
 
   assign merge_valid = station_valid != '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) (station_valid & (station_valid - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) (station_valid & (station_valid - 1'b1)) == '0);
 
   // Credit bits ride beside the slots from the west port to edge 9. A slot
   // that arrives empty, because its header parked, gives its credit back.
@@ -92,7 +102,7 @@ module ptc_egress
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(merge_valid && !credit_line[8]));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(merge_valid && !credit_line[8]));
 
   // egress buffer
   logic [ENTRY_BITS-1:0]   queue [QUEUE_DEPTH];
@@ -136,7 +146,7 @@ module ptc_egress
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pull && queue_count == COUNT_BITS'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(queue_push && !queue_pull && queue_count == COUNT_BITS'(QUEUE_DEPTH)));
 
   // East port register. Its valid also clears on the synchronizer's output,
   // which asserts two cycles ahead of our reset, so host_req_valid falls at

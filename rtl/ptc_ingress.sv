@@ -52,6 +52,16 @@ module ptc_ingress
   output logic                           inv_slot_sent
 );
 
+  // Checks start once the reset has acted. Before the first edge every
+  // register may hold anything; from the second edge the synchronized reset
+  // is low until rst_n rises, and the unit's own reset follows it. Only the
+  // assertions read this flag, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   localparam int PARK_BITS = $clog2(PARK_SLOTS + 1);
   localparam int EGRESS_BITS = $clog2(EGRESS_DEPTH + 1);
   localparam int GAP_REQUESTERS = 3 * HOSTS;
@@ -143,7 +153,7 @@ module ptc_ingress
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(arrive && !grant[r] && gap_count == GAP_BITS'(LIMIT)));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(arrive && !grant[r] && gap_count == GAP_BITS'(LIMIT)));
   end
 
   // binding and invalidation requests
@@ -234,8 +244,8 @@ module ptc_ingress
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(accept && park_count[p] == '0));
-    assert property (@(posedge clk) disable iff (!rst_n) park_count[p] <= PARK_BITS'(PARK_SLOTS));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && park_count[p] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) park_count[p] <= PARK_BITS'(PARK_SLOTS));
   end
 
   // egress credits
@@ -263,9 +273,9 @@ module ptc_ingress
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !((accept || gap_credit) && egress_count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) egress_count <= EGRESS_BITS'(EGRESS_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && grant != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !((accept || gap_credit) && egress_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) egress_count <= EGRESS_BITS'(EGRESS_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && grant != '0));
 
   // The ready register looks one acceptance ahead, so a credit taken on this
   // edge is already missing from the counts it compares. The invalidation

@@ -36,6 +36,16 @@ module ptc_invalidate
   input  logic [HOSTS-1:0]    part_done
 );
 
+  // Checks start once the reset has acted. Before the first edge every
+  // register may hold anything; from the second edge the synchronized reset
+  // is low until rst_n rises, and the unit's own reset follows it. Only the
+  // assertions read this flag, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     SLOT,
@@ -133,7 +143,7 @@ module ptc_invalidate
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && state != IDLE));
-  assert property (@(posedge clk) disable iff (!rst_n) (done_station & ~slot_mask) == '0 || state == IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && state != IDLE));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) (done_station & ~slot_mask) == '0 || state == IDLE);
 
 endmodule

@@ -414,6 +414,7 @@ module ptc_top
   ptc_dir_cache u_dir_cache (
     .clk            (clk),
     .rst_n          (top_rst_n),
+    .sync_rst_n     (sync_rst_n),
     .lookup_valid   (cache_lookup_valid),
     .lookup_ready   (cache_lookup_ready),
     .lookup_host    (cache_lookup_host),

@@ -62,6 +62,16 @@ module ptc_walk_arbiter
   input  logic                                   walk_rsp_error
 );
 
+  // Checks start once the reset has acted. Before the first edge every
+  // register may hold anything; from the second edge the synchronized reset
+  // is low until rst_n rises, and the unit's own reset follows it. Only the
+  // assertions read this flag, so synthesis removes it.
+  bit checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_on <= 1'b1;
+  end
+
   localparam int DEPTH = WALK_QUEUE_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -135,7 +145,7 @@ module ptc_walk_arbiter
     assign {head_level[h], head_entry[h], head_addr[h]} = head[h];
     assign head_valid[h] = queue_count[h] != '0;
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(station_valid[h] && !pop[h] && queue_count[h] == COUNT_BITS'(DEPTH)));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(station_valid[h] && !pop[h] && queue_count[h] == COUNT_BITS'(DEPTH)));
   end
 
   always_ff @(posedge clk) begin
@@ -265,7 +275,7 @@ module ptc_walk_arbiter
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && new_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(skid_valid && new_valid));
 
   assign walk_req_addr = {{(64 - ADDR_BITS){1'b0}}, out_addr, 3'd0};
   assign walk_req_host = out_host;
@@ -344,7 +354,7 @@ module ptc_walk_arbiter
         end
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n) !(set && outstanding[h * MISS_ENTRIES + e]));
+      assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(set && outstanding[h * MISS_ENTRIES + e]));
     end
   end
 

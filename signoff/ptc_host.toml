@@ -51,6 +51,13 @@ files = ["model/ptc_model.sv", "tb/ptc_tb_pkg.sv", "tb/ptc_host_tb_pkg.sv", "tb/
 timescale = "1ns/1ps"
 plusargs = ["+test=ports +seed=1", "+test=invalidate +seed=2", "+test=wait +seed=3"]
 
+# Bits 11:5 of a leaf entry are ignored by the entry format, and the walk
+# response carries the leaf entry as read
+[[allow]]
+what = "unread_input"
+names = ["walk_rsp_data[5]", "walk_rsp_data[6]", "walk_rsp_data[7]", "walk_rsp_data[8]", "walk_rsp_data[9]", "walk_rsp_data[10]", "walk_rsp_data[11]"]
+reason = "bits 11:5 of a leaf entry are ignored by the entry format (interface, table entry formats)"
+
 [files]
 synth = "build/ptc_host/results/asap7/ptc_host/base/1_2_yosys.v"
 odb = "build/ptc_host/results/asap7/ptc_host/base/$stage.odb"
