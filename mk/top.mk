@@ -10,10 +10,10 @@ TOP_CORES ?= 4
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/ptc_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES)
 
-# The partition database that the abstract is taken from: 3_place for a trial
-# of the top, 6_final once the partition is routed
+# The partition database that the abstract is taken from: 6_final, the routed
+# partition, or 3_place for a trial of the top before it is routed
 HOST_RESULTS := build/ptc_host/results/asap7/ptc_host/base
-HOST_ABSTRACT_SOURCE ?= 3_place
+HOST_ABSTRACT_SOURCE ?= 6_final
 HOST_FLOW := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/ptc_host/config.mk
 

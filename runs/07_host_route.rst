@@ -99,9 +99,71 @@ Results
      - DRT-0255
    * - 10
      - final
-     -
-     -
+     - -56.8 (sign-off, SS)
+     - -2.4 (sign-off, SS)
      - 203 to 311
-     - 4,947
+     - 4,874
      - 0
-     -
+     - 0
+
+Run 10 has 38,199 placed cells with 5,449 um2 of cell area, 57.1% of the core
+with taps and SRAMs. Hold buffers take 6.5% of the cell area and SLVT cells are
+14.0% of the cells. The router's checker and sign-off's routing check found no
+violation.
+
+Sign-off of run 10
+------------------
+
+``signoff run signoff/ptc_host.toml -j 8`` failed. The routing, drc, lvs,
+equiv, grid, placement, macros, power and constraint checks passed. The items
+that failed on the layout are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - slack setup/func/SS
+     - -56.8 ps, 577 of 14,431 endpoints, -5.68 ns in all
+     - Paths from the park buffer's wait list over long buffered nets into
+       the SRAM inputs and the lookup's valid bits; global route had
+       +0.1 ps
+   * - slack hold/func/SS, hold/shift/SS
+     - -2.4 ps, one endpoint (``lookup_header[9]``)
+     - Repair judged hold with a margin of 10 ps at the fast corner only
+   * - electrical slew (every mode and corner)
+     - 97 pins over 320 ps at SS, worst 441 ps
+     - Enables of the copied clock gates, which fan out across the partition
+   * - electrical port_buffers
+     - 7 ``scan_in`` ports
+     - The chains were stitched straight from the port to their first flop
+   * - clocks port_skew/func/FF
+     - 59.5 ps against 58.8 ps
+     - ``slot4_valid`` is clocked by a leaf buffer 60 um away
+   * - ir drop/VSS
+     - 1.68% (11.8 mV) against 1%
+     - Two strong clock buffers on the rail stub beside the SRAM row's east
+       end, whose rails reach their first M5 strap only 5 um out
+
+Sign-off's clock figures were 256 ps of mean arrival at SS, 104 ps of skew and
+54 ps of clock slew at TT. The skew is over the 50 ps that the partition is
+allowed, although the port registers stay within 59 ps of the mean.
+
+A scripted ECO on the routed database was tried and is not part of the flow.
+It buffered the bare ``scan_in`` ports, moved the clock buffers off the rail
+stubs and the SRAMs' own clock buffers to their channel's mouth, moved the
+flops that sat far from their leaf, and ran ``repair_design``, then setup
+repair in mode func and hold repair. Its repair reached +5.2 ps of setup and
++5.2 ps of hold with 112 new or resized cells, but its detailed route began
+with 541,280 violations and was stopped. The ECO had extracted its own
+parasitics first, and ``extract_parasitics`` drops the router's patches.
+Reading the final stage's SPEF instead, a second trial had 681 violations
+halfway through the first iteration and stopped with DRT-1231 (a pin without
+access point), and a third, after an incremental global route, rerouted every
+net over the old wires (825,137 violations at 70% of the first iteration).
+The views of run 10 are therefore as routed.
+
+Not checked here: the gate-level simulation and the unread ``walk_rsp_data``
+inputs, which fail on the netlist of synthesis as well and are not layout
+matters.

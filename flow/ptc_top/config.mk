@@ -86,7 +86,6 @@ export POST_CTS_TCL = flow/scripts/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = constraints/ptc_top_func.sdc
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export TOP_PARTITION_ARRIVAL = 200
 export HOLD_SLACK_MARGIN = 5
 
 # Routing

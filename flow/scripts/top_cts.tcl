@@ -149,9 +149,32 @@ set partitions [partition_target $hosts $insertion(slow) $insertion(fast)]
 set target(slow) [dict get $partitions slow]
 set target(fast) [dict get $partitions fast]
 
+# Partition runs
+# The farthest registers of the east strip are reached about 490 ps after
+# the clock pin at the slow corner, later than the partitions' registers
+# when their pins are clocked at 200 ps. Every run to a partition pin then
+# gets the same delay buffers until the partitions' registers come within
+# 30 ps of the top's latest branch, so that the partitions move together and
+# the top's branches can all be balanced to them.
 set natural [branch_arrivals $srams]
-utl::info FLW 972 [format "partition pins at %.1f ps at the slow corner, registers aimed at %.1f ps" \
-  [expr {$target(slow) - $insertion(slow)}] $target(slow)]
+set latest [tcl::mathfunc::max {*}[lmap {branch times} $natural {dict get $times slow}]]
+set run_buffers 0
+set step 0
+while {$latest - $target(slow) > 30 && $run_buffers < 12} {
+  set count [expr {$step > 0 ? max(1, int(($latest - 30 - $target(slow)) / $step)) : 1}]
+  foreach host $hosts {
+    delay_pin clk_run_$host A $count
+  }
+  incr run_buffers $count
+  estimate_parasitics -placement
+  set before $target(slow)
+  set partitions [partition_target $hosts $insertion(slow) $insertion(fast)]
+  set target(slow) [dict get $partitions slow]
+  set target(fast) [dict get $partitions fast]
+  set step [expr {max(5.0, ($target(slow) - $before) / $count)}]
+}
+utl::info FLW 972 [format "partition pins at %.1f ps at the slow corner after %d delay buffers, registers aimed at %.1f ps" \
+  [expr {$target(slow) - $insertion(slow)}] $run_buffers $target(slow)]
 
 # Branches
 # A branch that is early gets buffers in front of its gate or tap. One buffer
