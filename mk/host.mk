@@ -35,7 +35,7 @@ $(foreach part,$(host_parts),$(call host_part,$(part))): $(host_stamps)/config.%
 # Inputs of each stage
 host_synth_inputs := $(call host_part,early) flow/scripts/host_synth.tcl constraints/ptc_host.sdc \
                      $(sort $(wildcard rtl/*.sv))
-host_floorplan_inputs := $(host_results)/1_2_yosys.v $(call host_part,early) flow/ptc_host/pin_order.txt \
+host_floorplan_inputs := $(host_stamps)/netlist.sha1 $(call host_part,early) flow/ptc_host/pin_order.txt \
                          flow/scripts/host_floorplan.tcl flow/scripts/host_tapcell.tcl \
                          flow/scripts/host_pdn.tcl flow/scripts/host_pins.tcl \
                          flow/scripts/host_scan.tcl
@@ -61,6 +61,12 @@ $(foreach stage,synth floorplan gp place cts grt route final,$(eval $(call host_
 host_missing = $(if $(wildcard $(host_results)/$(1)),,host-force)
 
 $(host_results)/1_2_yosys.v: $(host_stamps)/synth.done ;
+
+# The netlist is keyed without its source-line attributes, so that an edit
+# that only moves lines of RTL stops after synthesis too
+$(host_stamps)/netlist.sha1: $(host_results)/1_2_yosys.v
+	@sed -E 's/\(\* src = "[^"]*" \*\)//' $< | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The committed SDC is read first when the netlist is loaded, so a constraint
 # that matches nothing shows there.
