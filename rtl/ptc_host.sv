@@ -70,19 +70,6 @@ module ptc_host
   output logic                        count_walk
 );
 
-`ifndef SYNTHESIS
-  // Checks start once the reset has acted. The reset reaches the partition
-  // through three registers of the top, which may hold anything for the
-  // first three edges after power-up.
-  bit [1:0] edges_seen = '0;
-
-  always_ff @(posedge clk) begin
-    if (edges_seen != 2'd3) begin
-      edges_seen <= edges_seen + 1'b1;
-    end
-  end
-`endif
-
   localparam int PARK_SLOTS = (2 * MISS_ENTRIES > MISS_ENTRIES + 12) ? 2 * MISS_ENTRIES : MISS_ENTRIES + 12;
 
   // chains are stitched after synthesis
@@ -539,26 +526,22 @@ module ptc_host
 
   // every replay gap finds a parked header, every relookup finds the wait
   // list, and invalidation slots come one at a time
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(replay5 && !replay_any));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(relookup5 && wait_empty));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(relookup3 && !relookup_pending));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !((inv_all5 || inv_key5) && inv_pending));
-`endif
 
   // a header only ever waits behind, or leaves with the result of, an entry
   // of its own key, and a relookup is still the head of the wait list
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(rule_join && keys[match_entry] != slot5_header[KEY_BITS-1:0]));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(relookup5 && wait_key != slot5_header[KEY_BITS-1:0]));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     replay5 |=> leave_header[KEY_BITS-1:0] == $past(keys[replay_entry]));
-`endif
 
 endmodule

@@ -29,19 +29,6 @@ module ptc_lookup
   input  logic                   clear_hit
 );
 
-`ifndef SYNTHESIS
-  // Checks start once the reset has acted. The reset reaches the partition
-  // through three registers of the top, which may hold anything for the
-  // first three edges after power-up.
-  bit [1:0] edges_seen = '0;
-
-  always_ff @(posedge clk) begin
-    if (edges_seen != 2'd3) begin
-      edges_seen <= edges_seen + 1'b1;
-    end
-  end
-`endif
-
   localparam int SETS = 1 << INDEX_BITS;
 
   logic [INDEX_BITS-1:0]       access_index;
@@ -197,16 +184,12 @@ module ptc_lookup
 
   // a fill never writes a key that another valid way of its set holds
   for (genvar w = 0; w < WAYS; w++) begin : g_check
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(fill5 && fill_way5 != 2'(w) && valid5[w] && tag_match[w]));
-`endif
   end
 
   // a key is held by at most one valid way
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(read5 && ((hit_ways & (hit_ways - 4'd1)) != 4'd0)));
-`endif
 
 endmodule

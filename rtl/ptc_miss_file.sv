@@ -49,19 +49,6 @@ module ptc_miss_file
   output logic                                drain_req
 );
 
-`ifndef SYNTHESIS
-  // Checks start once the reset has acted. The reset reaches the partition
-  // through three registers of the top, which may hold anything for the
-  // first three edges after power-up.
-  bit [1:0] edges_seen = '0;
-
-  always_ff @(posedge clk) begin
-    if (edges_seen != 2'd3) begin
-      edges_seen <= edges_seen + 1'b1;
-    end
-  end
-`endif
-
   logic [ENTRIES-1:0]                 entry_live;
   logic [ENTRIES-1:0]                 entry_stale;
   logic [ENTRIES-1:0]                 entry_released;
@@ -209,13 +196,11 @@ module ptc_miss_file
   end
 
   // one current and one stale entry per key at most
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (match_current & (match_current - ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (match_stale & (match_stale - ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(allocate && !free_any));
-`endif
 
 endmodule

@@ -54,19 +54,6 @@ module ptc_park_buffer
   input  logic                          replay_requested
 );
 
-`ifndef SYNTHESIS
-  // Checks start once the reset has acted. The reset reaches the partition
-  // through three registers of the top, which may hold anything for the
-  // first three edges after power-up.
-  bit [1:0] edges_seen = '0;
-
-  always_ff @(posedge clk) begin
-    if (edges_seen != 2'd3) begin
-      edges_seen <= edges_seen + 1'b1;
-    end
-  end
-`endif
-
   // pool
   logic [SLOTS-1:0][HEADER_BITS-1:0]    slot_header;
   logic [SLOTS-1:0][DIR_BASE_BITS-1:0]  slot_dir_base;
@@ -312,19 +299,17 @@ module ptc_park_buffer
   assign replay_wanted = replay_owed != '0;
 
   // the park credits of the top always leave a slot free for a header
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(park_any && !free_any));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(op_leave_entry && list_count[op_entry] == '0));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(op_leave_entry && op_leave_slot != list_head[op_entry]));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(op_leave_wait && op_leave_slot != wait_head));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(pop_wait && wait_count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(replay_requested && replay_owed == '0));
-`endif
 
 endmodule

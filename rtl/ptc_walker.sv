@@ -54,19 +54,6 @@ module ptc_walker
   output logic [ENTRIES-1:0]                fill_open
 );
 
-`ifndef SYNTHESIS
-  // Checks start once the reset has acted. The reset reaches the partition
-  // through three registers of the top, which may hold anything for the
-  // first three edges after power-up.
-  bit [1:0] edges_seen = '0;
-
-  always_ff @(posedge clk) begin
-    if (edges_seen != 2'd3) begin
-      edges_seen <= edges_seen + 1'b1;
-    end
-  end
-`endif
-
   typedef enum logic [2:0] {
     WALK_IDLE,
     WALK_DIR_ASK,
@@ -319,19 +306,15 @@ module ptc_walker
 
   // an entry is never reused while its walk is open, so a response is only
   // taken by the walk that asked for it
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(allocate && state[allocate_entry] != WALK_IDLE && state[allocate_entry] != WALK_DONE));
-`endif
 
   // fill gaps come only for fills that were asked for
-`ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_take && !fill_ready));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_requested && !fill_wanted));
-  assert property (@(posedge clk) disable iff (!rst_n || edges_seen != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_n)
     credits <= 3'(WALK_QUEUE_DEPTH));
-`endif
 
 endmodule

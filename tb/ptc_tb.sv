@@ -228,6 +228,12 @@ module ptc_tb;
   bit ahb_served_since_rise = 1'b0;
   bit params_known = 1'b0;
 
+  // The design's own assertions are off from power-on until its reset has
+  // acted, since its registers hold anything before that
+  initial begin
+    $assertoff;
+  end
+
   // ====================================================================
   // clock
 
@@ -268,8 +274,10 @@ module ptc_tb;
       walk_held = 1'b0;
     end
 
-    if (in_reset && !checks_on && edge_count >= POWER_ON_EDGES)
+    if (in_reset && !checks_on && edge_count >= POWER_ON_EDGES) begin
       checks_on = 1'b1;
+      $asserton;
+    end
     if (!checks_on)
       return;
 
