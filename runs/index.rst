@@ -166,6 +166,17 @@ have a typical view only. DRC is the router's own count.
      -
      - 14,886 hold buffers
      -
+   * - 15
+     - ptc_top
+     - commit 7d7edde, routed partition's views (run 10)
+     - detailed route, stopped
+     - -31.4
+     - -251.6
+     - +0.9
+     - 0
+     - 32,533 after the first pass
+     - 4,948 hold buffers (5.3% of top cell area)
+     -
 
 Records
 -------
