@@ -439,3 +439,12 @@ timing view of the partition counts into its arcs.
 The top's grid has vertical M7 straps 0.544 um wide at a 10.8 um pitch, which
 cross every partition's horizontal M6 supply straps, and M8 and M9 straps
 1.6 um wide at a 21.6 um pitch above them.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 53cb798. The partition's RTL is the one that run
+10 was built from, and the top's differs from the one before it only in its
+assertions, which synthesis does not read. From freeze on, a change to
+``rtl/`` needs a reason from a report, a review or a failing test, and runs/
+records the change with its reason.

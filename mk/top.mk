@@ -42,7 +42,7 @@ top-synth: $(TOP_RESULTS)/1_2_yosys.v
 # from the libraries that the partition's flow names for that corner.
 TOP_ABSTRACT_INPUTS := $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).odb \
   $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc $(wildcard $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).spef) \
-  flow/ptc_host/config.mk flow/scripts/top_abstract.tcl
+  flow/ptc_host/config.mk flow/scripts/top_abstract.tcl flow/scripts/host_lef_cutouts.py
 $(eval $(call top_stamp,abstract,$(TOP_ABSTRACT_INPUTS)))
 
 TOP_HOST_CORNERS := slow fast typical
@@ -65,6 +65,8 @@ $(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
 	  openroad -no_init -no_splash -exit flow/scripts/top_abstract.tcl \
 	    > $(TOP_VIEWS)/abstract_$(corner).log 2>&1 \
 	    || { tail -20 $(TOP_VIEWS)/abstract_$(corner).log; exit 1; };)
+	$(PYTHON_EXE) flow/scripts/host_lef_cutouts.py $(TOP_VIEWS)/ptc_host.raw.lef $(TOP_VIEWS)/ptc_host.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 top-abstract: $(TOP_HOST_VIEWS)
 

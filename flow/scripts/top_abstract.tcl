@@ -38,6 +38,7 @@ if {$::env(HOST_CLOCK_BUILT)} {
 write_timing_model -library_name ptc_host_$::env(HOST_CORNER) \
   $::env(HOST_VIEWS)/ptc_host_$::env(HOST_CORNER).lib
 
+# The top opens the obstructions around the pins (host_lef_cutouts.py)
 if {$::env(HOST_WRITE_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(HOST_VIEWS)/ptc_host.lef
+  write_abstract_lef -bloat_occupied_layers $::env(HOST_VIEWS)/ptc_host.raw.lef
 }
