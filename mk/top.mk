@@ -123,8 +123,13 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.odb flow/ptc_top/config.mk flow/scripts/top_detail_route.tcl
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 
+# TOP_ROUTE_PASSES cuts detailed routing short, for a first look at a layout
+# that the router does not finish in time; empty leaves the router's own limit
+TOP_ROUTE_PASSES ?=
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha1
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) $(if $(TOP_ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
