@@ -93,8 +93,10 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - The top draws vertical M7 straps across each partition's M6 supply
        pins.
      - Top grid check on the placed layout (runs/06_grid_trial.rst): both
-       supplies in one piece through all four partitions; IR runs not run
-       yet
+       supplies in one piece through all four partitions. IR in the whole
+       sign-off runs: partition run 10 VDD 0.45% and VSS 1.68%; top run 18
+       VDD 6.77% and VSS 8.41%, peaking inside the partitions' outlines,
+       so the top's grid over the partitions still misses (open)
    * - R11
      - ``MISS_ENTRIES`` tuned to 24,000 cells at synthesis places at about
        28,500.
@@ -108,7 +110,10 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - minor
      - A balanced tree in the west strip with one branch point per channel
        and equal runs to the partition clock pins.
-     - Clock arrival report at both corners (not run yet)
+     - Clock arrival report at both corners (``make clock-report``, runs 10
+       and 18): the four partition clock pins lie within 5.1 ps of each
+       other at SS, but skew over both levels is 130.2 ps at SS and
+       110.3 ps at FF (open)
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale

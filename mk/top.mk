@@ -159,5 +159,13 @@ top-image:
 	mkdir -p doc/images
 	$(PYTHON_EXE) flow/scripts/top_image.py $(TOP_BUILD)/3_place.boxes doc/images/ptc_top_placed.png
 
+# Picture of the routed top
+.PHONY: top-image-routed
+top-image-routed:
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb BOXES_FILE=$(TOP_BUILD)/6_final.boxes \
+	  openroad -no_init -no_splash -exit flow/scripts/top_image.tcl
+	mkdir -p doc/images
+	$(PYTHON_EXE) flow/scripts/top_image.py $(TOP_BUILD)/6_final.boxes doc/images/ptc_top_routed.png
+
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -177,6 +177,39 @@ have a typical view only. DRC is the router's own count.
      - 32,533 after the first pass
      - 4,948 hold buffers (5.3% of top cell area)
      -
+   * - 16
+     - ptc_top
+     - commit 264f9f8, routed partition's views (run 10)
+     - detailed route, stopped
+     - -4.3
+     - -4.3
+     - +5.0
+     - 0
+     - 29,567 after the first pass, 23,065 halfway through the second
+     - 5,646 hold buffers
+     -
+   * - 17
+     - ptc_host
+     - commit 7d7edde, branch ``host-closure``
+     - detailed route, stopped while writing
+     - +34.8 (global route)
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 41,486 with 5,583 hold buffers
+     - 58.1% with SRAMs
+   * - 18
+     - ptc_top
+     - commit 3832eef, routed partition's views (run 10)
+     - final, GDS, detailed routing cut after two passes
+     - -66.8
+     - -281.8
+     - -37.5 (sign-off, SS)
+     - 0
+     - 9,093
+     - 33,933 with 5,574 hold buffers (7.7% of cell area)
+     - 5,243 of cells, SLVT 0%
 
 Records
 -------
@@ -188,3 +221,5 @@ Records
    06_grid_trial
    07_host_route
    11_top_route
+   12_top_final
+   13_host_clock_trial

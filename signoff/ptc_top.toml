@@ -72,10 +72,23 @@ modes = ["shift"]
 reason = "the tester holds rst_n high while it shifts, and the reset synchronizer is on no chain"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_host0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched and clock gate test enables joined to scan_en after synthesis"
+reason = "scan chains are stitched and clock gate test enables joined to scan_en after synthesis; the top's segment then drives u_host0's scan_in pins, which only the partition's scan muxes read"
+
+# Table entries are 8-byte aligned below a 44-bit table address
+[[allow]]
+what = "constant_output"
+names = ["walk_req_addr[0]", "walk_req_addr[1]", "walk_req_addr[2]", "walk_req_addr[44]", "walk_req_addr[45]", "walk_req_addr[46]", "walk_req_addr[47]", "walk_req_addr[48]", "walk_req_addr[49]", "walk_req_addr[50]", "walk_req_addr[51]", "walk_req_addr[52]", "walk_req_addr[53]", "walk_req_addr[54]", "walk_req_addr[55]", "walk_req_addr[56]", "walk_req_addr[57]", "walk_req_addr[58]", "walk_req_addr[59]", "walk_req_addr[60]", "walk_req_addr[61]", "walk_req_addr[62]", "walk_req_addr[63]"]
+reason = "walk_req_addr bits 2:0 and 63:44 are 0 by the interface: an entry address is 8-byte aligned and the table bases are address bits 43:15"
+
+# AHB-Lite: only HTRANS[1] tells an active transfer from IDLE and BUSY, and
+# the registers answer SEQ and NONSEQ alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the registers treat every transfer alone, and BUSY and IDLE alike"
 
 [files]
 synth = "build/ptc_top/results/asap7/ptc_top/base/1_2_yosys.v"

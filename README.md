@@ -10,18 +10,24 @@ remapped. Misses walk a two-level PASID table in host memory. The top level
 
 <img src="doc/images/ptc_host_routed.png" width="640" alt="ptc_host routed (run 10), with its eight SRAMs in one row along the north edge">
 
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 18: four partitions stacked at R0, the top's cells by unit in the west and east strips, and its three SRAMs">
+
 ## Status
 
-First full pass, in progress. The partition `ptc_host` has gone through scan,
-its clock tree, global and detailed routing to GDS (run 10) with no router
-violation, but it misses setup by 57 ps and hold by 4 ps on extracted
-parasitics, and its clock skew is three times its share. The top `ptc_top` has
-its scan segment and its own clock tree and has been taken through global
-routing on an abstract of the placed partition (run 14). Nothing is signed off yet: no level has had a
-whole `signoff run`, and the flat timing and clock reports across both levels
-have not run, because the top is not routed. Figures name the run or commit that
-made them; runs/ has the table and the records. The RTL has not changed since
-commit 0b95f94.
+First full pass. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL
+freeze). The partition `ptc_host` is routed to GDS (run 10) with no router violation. The
+top `ptc_top` is built on that partition's views and taken to GDS (run 18),
+but its detailed routing was cut after two passes with 9,093 violations left,
+nearly all in the east and west strips, so its layout is a first look and
+not a clean route. Flat timing and the clock report across both levels have
+run on those two layouts.
+
+Nothing is signed off. The partition's whole sign-off run (run 10, commit
+e049c8a) ends SIGNOFF OPEN with 23 checks passed: what fails is listed in
+`signoff/pending` with its figure, and it all needs the next round of physical
+closure (setup, hold, slew, clock skew, the scan_in port buffers and one VSS
+hot spot). Figures name the run or commit that made them; runs/ has the table
+and the records.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
@@ -29,31 +35,37 @@ commit 0b95f94.
 | Hit latency, west to east port register | at most 10 cycles | 9 | bench `test=workload`, commit 11ac0da |
 | Longest hit in mixed traffic | at most 10 cycles | 9 | bench `test=mixed`, commit 11ac0da |
 | Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100 | bench `test=pressure`, commit 11ac0da |
-| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage`, commit 944a50c |
-| Mutants caught (top; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 944a50c |
-| Mutants caught (partition; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 3274174 |
+| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage`, commit 53cb798 |
+| Mutants caught by the top bench (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 53cb798 |
+| Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 10, commit 53cb798 |
+| Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 10 |
 | No control output unknown after reset | none | none | `make four-state`, in CI |
-| Scan shift through every chain | every chain | 8 of 8 (partition), 8 of 8 (top) on development netlists | `make scan-sim`, partition of run 07 after the tree, top of run 11 placed |
-| Partition setup at SS, routed, extracted | 0 or better | -56.8 ps (TNS -8.66 ns) | run 10, flow's final report |
-| Partition hold at FF, routed, extracted | 0 or better | -4.1 ps | run 10, flow's final report |
-| Partition clock insertion and skew at SS | at most 300 ps and 50 ps | 192 to 340 ps, 148 ps | run 10, flow's final report |
-| Partition timing sign-off (`signoff --only timing`) | SIGNOFF PASS | FAIL: slack (setup -56.8 ps, hold -2.4 ps), electrical (97 slew misses, 7 unbuffered scan_in ports), clocks (one port register 59.5 ps from the mean) | run 10, runs/excerpts/ptc_host_run10_signoff_timing.txt |
-| Partition router violations | none | 0 | run 10 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 to 4,329 flops) | `make scan-sim` on the final netlists of runs 10 and 18 |
+| Partition setup and hold at SS, routed, extracted | 0 or better | -56.8 ps (577 of 14,431 endpoints), -2.4 ps | partition sign-off, run 10 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean | 59.5 ps at FF (one register); mean arrival 256 ps at SS, 104 ps of skew | partition sign-off, run 10 |
+| Partition slew | at most 320 ps | 97 pins over, worst 441 ps (split clock-gate enables) | partition sign-off, run 10 |
+| Partition IR drop | 1% per rail (the partition's share) | VDD 0.45%, VSS 1.68% | partition sign-off, run 10 |
+| Partition DRC, LVS, routing, grid, equivalence, crossings | clean | clean | partition sign-off, run 10 |
 | Partition hold buffers | under 10% of cell area | 6.5% (4,874 buffers) | run 10 |
 | SLVT share | at most 32% of cells | 14.0% (partition) | run 10 |
-| Partition utilization | 54% | 57% with clock and hold buffers | run 10 |
-| Partition cells, placed | about 24,000 | 32,253 and 2,722 taps | run 03 (`MISS_ENTRIES` 8) |
-| Top cells of its own | about 14,000 | 26,654 and 5,662 taps | run 05 |
-| Channels between partitions | at most 12 um | 10.7 to 10.9 um | run 05 |
-| Top clock tree, placement parasitics | 600 ps, 100 ps | partition pins 228.8 ps, top registers 486 to 520 ps at SS | run 14 (trial abstract) |
-| Flat timing across both levels | every figure above | not run: the top is not routed | |
-| IR drop of both levels | 3% per rail | not run | |
+| Partition utilization | 54% | 57.1% with clock and hold buffers | partition sign-off, run 10 |
+| Partition cells, placed | about 24,000 | 38,199 routed, of which 29,941 logic cells | partition sign-off, run 10 (`MISS_ENTRIES` 8) |
+| Top routing | no violation | 9,093 router violations after two passes (cut short) | run 18 |
+| Top sign-off (whole run) | SIGNOFF PASS | FAIL so far: 17 checks passed; slack, electrical, clocks, ir, lvs (476 shorts), routing, rtl, structure and equiv failed; drc was still running when this was written | run 18, runs/excerpts/ptc_top_run18_signoff.txt |
+| Flat setup across both levels, SS | 0 or better | -55.3 ps inside the partitions (2,016 endpoints), -40.0 ps inside the top (4), +334.7 ps between levels | `make flat-timing`, runs 10 and 18 |
+| Flat hold across both levels | 0 or better | SS: -21.5 ps inside the top (23 endpoints); FF: -15.6 ps between levels (59), -5.8 ps inside the top (12); partitions +1.0 ps | `make flat-timing`, runs 10 and 18 |
+| Clock insertion, both levels | at most 600 ps | 564.4 ps at SS (latest top register), partition clock pins 224.6 to 229.7 ps | `make clock-report`, runs 10 and 18 |
+| Clock skew over both levels | at most 100 ps | 130.2 ps at SS, 110.3 ps at FF; the top's registers alone spread 130.2 ps and each partition's 104.5 ps at SS | `make clock-report`, runs 10 and 18 |
+| Hold buffers | under 10% of cell area | partition 6.6%, top 7.7%, instance 6.8% | `make area-vt`, runs 10 and 18 |
+| SLVT share, whole instance | at most 32% of cells | 11.4% of cells | `make area-vt`, runs 10 and 18 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 18 |
+| IR drop of both levels, per rail | at most 3% | VDD 0.45% + 6.77% = 7.2%, VSS 1.68% + 8.41% = 10.1% (added by hand; `make ir-sum` needs the top run's report.json, not yet written) | `make ir-sum`, runs 10 and 18 |
+| Top cells of its own | about 14,000 | 33,933 routed, with 5,574 hold buffers | run 18 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
-the design is still about a third over it (runs/01_sizing.rst). The top is
-likewise over its estimate. Open items, each with its figure, are listed in
-`signoff/pending`.
+the design is still well over it (runs/01_sizing.rst). The top is likewise over
+its estimate.
 
 ## Known weaknesses
 
@@ -69,11 +81,17 @@ likewise over its estimate. Open items, each with its figure, are listed in
 - At power-up the AHB-Lite outputs are defined only from the second
   (`ahb_hreadyout`) and third (`ahb_hresp`) rising edge of reset, so the
   fabric's master must stay in reset that long (doc/interface.rst).
+- The design's assertions hold only once its reset has acted: the partition's
+  reset passes three registers of the top, which hold their power-up values
+  for three edges. The bench turns assertions off until then.
 - Mutants 15, 22, 26 and 91 of the partition are caught only by the
   partition-level bench (`tb/ptc_host_tb.sv`), which does not count at a
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
+- The partition's abstract, as OpenROAD writes it, covers every pin with an
+  obstruction; the top's build cuts them open by script
+  (`flow/scripts/host_lef_cutouts.py`), so the hand-off LEF is that cut copy.
 
 ## Building and testing
 
@@ -88,6 +106,7 @@ is the project's sign-off.
 | `make bench` | Design and bench checks at both levels |
 | `make model` | The two Murphi models of the protocol (outside CI, about 7 minutes) |
 | `make host-final`, `make top-final` | Each level through the clock tree and routing to GDS, one stage at a time (`host-cts`, `host-grt`, `host-route` and the same for the top) |
+| `make top-route TOP_ROUTE_PASSES=1` | The top's detailed routing cut after two passes, as in run 18, for a first look at a layout the router does not finish in time |
 | `make scan-sim` | Shift simulation through every chain of the final netlists of both levels |
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and pin lists in `build/handoff` |
