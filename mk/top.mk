@@ -6,7 +6,7 @@
 TOP_BUILD := build/ptc_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/ptc_top/base
 TOP_VIEWS := $(TOP_BUILD)/host
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/ptc_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES)
 

@@ -152,8 +152,11 @@ foreach host $hosts {
 # east side, and the placer would take it across the die, out of reach of the
 # dev_req_valid budget. The rest of the ingress is held in the west strip
 # during global placement. Other cells may enter. The binding read data
-# registers stay free: they drive ahb_hrdata on the south edge under the east
-# strip, and from the west strip that path missed its budget by 61 ps.
+# registers stay out: they drive ahb_hrdata on the south edge under the east
+# strip, and left free the placer kept them beside the binding SRAM in the west
+# strip, from where that output missed its budget by 61 ps (runs 18 and 22).
+# They are held under the east strip, by the AHB-Lite pins, instead: the
+# SRAM's read data then crosses the die inside a whole cycle.
 set west_strip [odb::dbRegion_create $block west_strip]
 $west_strip setRegionType INCLUSIVE
 odb::dbBox_create $west_strip [$core xMin] [$core yMin] \
@@ -166,3 +169,16 @@ foreach inst [$block getInsts] {
     $west_group addInst $inst
   }
 }
+
+# Binding read data fence, under the east strip along the south edge
+set ahb_read [odb::dbRegion_create $block ahb_read]
+$ahb_read setRegionType INCLUSIVE
+odb::dbBox_create $ahb_read [ord::microns_to_dbu [expr {$core_east - $::env(TOP_EAST_STRIP)}]] \
+  [$core yMin] [$core xMax] [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMin]] + $::env(TOP_SOUTH_STRIP) + 10.8}]]
+set ahb_group [odb::dbGroup_create $ahb_read ahb_read]
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress/bind_rdata*} [$inst getName]]} {
+    $ahb_group addInst $inst
+  }
+}
+puts "Binding read data registers under the east strip: [llength [$ahb_group getInsts]]"
