@@ -49,7 +49,8 @@ host_grt_inputs   := $(host_stamps)/cts.key $(call host_part,grt) flow/scripts/h
                      flow/scripts/host_grt.tcl
 host_route_inputs := $(host_stamps)/grt.key $(call host_part,route)
 host_final_inputs := $(host_stamps)/route.key $(call host_part,final) flow/scripts/host_final.tcl
-host_eco_inputs   := $(host_stamps)/final.key $(call host_part,eco) flow/scripts/eco_timing.tcl
+host_eco_inputs   := $(host_stamps)/final.key $(call host_part,eco) flow/scripts/eco_timing.tcl \
+                     flow/scripts/eco_route.tcl mk/eco.mk
 
 # A key holds the hashes of a stage's inputs and is rewritten only when they change
 define host_key
@@ -115,9 +116,7 @@ $(host_stamps)/final.done: $(host_stamps)/final.key $(call host_missing,6_final.
 # Timing ECO on the routed database: the final stage's fill step is replaced by
 # repair on the final SPEF, and the final views are written again
 $(host_stamps)/eco.done: $(host_stamps)/eco.key | $(host_stamps)/final.done
-	rm -f $(host_results)/6_1_fill.odb
-	$(host_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
-	test -f $(host_results)/6_1_fill.odb
+	$(call eco_run,$(host_results),$(host_orfs))
 	$(host_orfs) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -155,13 +155,15 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 # Timing ECO on the routed top: repair on the final stage's parasitics, the
 # changed nets routed again, and the final stage rerun on the result
-TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/eco_timing.tcl
+# Nets of cells within this distance (um) of a new or resized cell in its row
+# are routed again too, since a new cell can take their pins' access points
+TOP_ECO_HALO := 1.0
+TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/eco_timing.tcl \
+  flow/scripts/eco_route.tcl mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
-	rm -f $(TOP_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
-	test -f $(TOP_RESULTS)/6_1_fill.odb
+	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -133,3 +133,14 @@ export POST_FINAL_REPORT_TCL = $(HOST_ROOT)/flow/scripts/host_final.tcl
 # hold inside a partition 4 to 6 ps worse than the partition alone.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
+# Every output leaves through a buffer and every input meets one first
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
+# Setup is repaired by sizing alone. Run 23 let the repair clone a buffer,
+# whose new net it timed on estimated wires; routed, that net's wire took
+# 139 ps and the path fell from -9.9 to -107 ps.
+export ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Cells whose pins had no access point in run 23's detailed routing: their
+# nets are routed again from the start
+export ECO_ROUTE_INSTS = u_park_buffer/slot_header\[975\]$$_DFFE_PP_ u_park_buffer/slot_header\[1262\]$$_DFFE_PP_
+# The clock net under run 21's one DRC marker (V1.S.2 at 70.85, 39.32)
+export ECO_REROUTE_NETS = clknet_delay_166418

@@ -1,7 +1,10 @@
-# Timing ECO on a routed database, from 5_route.odb to 6_1_fill.odb
+# Timing ECO on a routed database, first half: from 5_route.odb to
+# 6_eco_grt.odb, globally routed again where cells changed; eco_route.tcl then
+# routes it in detail, in a session of its own.
 # Setup is repaired in mode func (scan_en held at 0), hold with scan_en free,
 # on the extracted parasitics of the final stage. Only new and resized cells
-# move, and only their nets are routed again.
+# move, and only their nets, with those of their neighbours in the row, are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -29,12 +32,69 @@ source_env_var_if_exists ECO_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A port buffer for each output whose driver is no buffer, and each input that
+# meets any other cell: the sign-off rule for hardened blocks
+proc eco_is_buffer {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master getType] eq "CORE" && [string match BUF* [$master getName]]}]
+}
+proc eco_port_buffers {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![eco_is_buffer $iterm]} {
+        set unbuffered 1
+      }
+      if {[$bterm getIoType] eq "INPUT" && ![eco_is_buffer $iterm]} {
+        set unbuffered 1
+      }
+    }
+    if {!$unbuffered || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set inst [odb::dbInst_create $block $master eco_port_$name]
+    set port_net [odb::dbNet_create $block eco_port_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $port_net
+    } else {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $net
+    }
+    # Beside the port, inside the core; legalized with the other new cells
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 973 "ECO: port buffer [$inst getName] on [$bterm getName]"
+    incr count
+  }
+  return $count
+}
+if {[info exists ::env(ECO_PORT_BUFFER)]} {
+  eco_port_buffers $block $::env(ECO_PORT_BUFFER)
+}
+
 # Repair
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+# Moves that add cells put new nets on estimated wires, which a routed
+# block's congestion can make far longer: ECO_SETUP_ARGS can keep to sizing
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose \
+  {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max
@@ -62,16 +122,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Their nets are routed again. A new cell can take the access point of a
-# neighbour's pin, and the router then stops (DRT-1231) on a net that the
-# repair never touched: that cell's nets are routed again as well, and the
-# router is started once more, up to ECO_ROUTE_TRIES times.
-proc eco_destroy_nets {insts} {
+# Their nets are routed again, with those of every cell within ECO_HALO um in
+# the same row: a new cell can take the access point of a neighbour's pin, and
+# the router then stops (DRT-1231) on a net that the repair never touched.
+proc eco_destroy_nets {insts {keep_clocks 0}} {
   set nets {}
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && !($keep_clocks && [$net getSigType] eq "CLOCK")} {
         dict set nets [$net getName] $net
       }
     }
@@ -84,50 +143,53 @@ proc eco_destroy_nets {insts} {
   return [dict size $nets]
 }
 
-set count [eco_destroy_nets $changed]
-utl::info FLW 971 "ECO: $count nets of [llength $changed] cells routed again"
-global_route -end_incremental
-
-source_step_tcl PRE DETAIL_ROUTE
-set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 6}]
-for {set try 1} {1} {incr try} {
-  # The error that the router throws holds only its code, so its log is kept
-  # to find the pin that it names as instance/terminal
-  set route_log $::env(LOG_DIR)/6_eco_route_$try.log
-  utl::teeFileBegin $route_log
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
+set halo [ord::microns_to_dbu [expr {[info exists ::env(ECO_HALO)] ? $::env(ECO_HALO) : 0}]]
+set near {}
+if {$halo > 0} {
+  # Cells by row, to find neighbours without a search over the whole block
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dict lappend rows [[$inst getBBox] yMin] $inst
   }
-  set channel [open $route_log]
-  set errors [lsearch -all -inline -glob [split [read $channel] "\n"] {*ERROR DRT-*}]
-  close $channel
-  set pins [regexp -all -inline {[^\s()]+/[^\s()/.]+} [join $errors " "]]
-  set insts {}
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL"} {
-      lappend insts $inst
+  set names {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+      set obox [$other getBBox]
+      if {[$obox xMax] >= [$box xMin] - $halo && [$obox xMin] <= [$box xMax] + $halo} {
+        dict set names [$other getName] $other
+      }
     }
   }
-  if {![string match *DRT-1231* $message] || [llength $insts] == 0 || $try >= $tries} {
-    error "ECO routing stopped: $message [join $errors {; }]"
+  set near [dict values $names]
+}
+
+# Nets named by the sign-off's DRC report, routed again
+set named 0
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO_REROUTE_NETS: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr named
+    }
   }
-  global_route -start_incremental
-  set count [eco_destroy_nets $insts]
-  utl::info FLW 972 "ECO: routing stopped on [join $pins {, }]; $count nets of [llength $insts] cells routed again"
-  global_route -end_incremental
-}
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# The neighbours' clock nets keep their wires, so that the tree stays as built
+set count [eco_destroy_nets $changed]
+set count_near [eco_destroy_nets $near 1]
+utl::info FLW 971 "ECO: $count nets of [llength $changed] changed cells, $count_near more nets of [llength $near] neighbours and $named named nets routed again"
+global_route -end_incremental
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc

@@ -1,0 +1,92 @@
+# Timing ECO, second half: detailed routing of 6_eco_grt.odb to 6_1_fill.odb,
+# in a session of its own. When the router stops because a pin has no access
+# point (DRT-1231), the cells named are written to 6_eco_route.pins and the
+# make rule starts this script again from the same database, with their nets'
+# wires removed too (6_eco_extra_insts.txt): a second call of the router in
+# one session routed the whole block afresh.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_grt.odb 6_eco_grt.sdc
+set block [ord::get_db_block]
+
+set extra_file $::env(RESULTS_DIR)/6_eco_extra_insts.txt
+set pins_file $::env(RESULTS_DIR)/6_eco_route.pins
+file delete -force $pins_file
+# Cells named in the configuration (ECO_ROUTE_INSTS, names as the router's
+# log prints them), and those of earlier tries of this ECO
+set names {}
+if {[info exists ::env(ECO_ROUTE_INSTS)]} {
+  set names [regexp -all -inline {\S+} $::env(ECO_ROUTE_INSTS)]
+}
+if {[file exists $extra_file]} {
+  set channel [open $extra_file]
+  lappend names {*}[split [string trim [read $channel]] "\n"]
+  close $channel
+}
+set extra {}
+foreach name [lsort -unique $names] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  lappend extra $inst
+}
+set count 0
+set nets {}
+foreach inst $extra {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+}
+utl::info FLW 972 "ECO: $count more nets of [llength $extra] cells routed again"
+
+source_step_tcl PRE DETAIL_ROUTE
+set route_log $::env(LOG_DIR)/6_eco_route.drt.log
+utl::teeFileBegin $route_log
+set failed [catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} message]
+utl::teeFileEnd
+if {$failed} {
+  # The error that the router throws holds only its code; its log names the
+  # pin as instance/terminal
+  set channel [open $route_log]
+  set errors [lsearch -all -inline -glob [split [read $channel] "\n"] {*ERROR DRT-1231*}]
+  close $channel
+  set names {}
+  foreach pin [regexp -all -inline {[^\s()]+/[^\s()/.]+} [join $errors " "]] {
+    # As the log prints it, or without the escapes of its brackets
+    foreach name [list [file dirname $pin] [string map {"\\\[" "\[" "\\\]" "\]"} [file dirname $pin]]] {
+      if {[$block findInst $name] ne "NULL"} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    set channel [open $pins_file w]
+    puts $channel [join [lsort -unique $names] "\n"]
+    close $channel
+  }
+  error "ECO routing stopped: $message [join $errors {; }]"
+}
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,24 @@
+# Timing ECO on a routed database, shared by both levels
+#
+# $(call eco_run,RESULTS,FLOW): repair and global route in one session
+# (eco_timing.tcl, to 6_eco_grt.odb), then detailed routing in another
+# (eco_route.tcl, to 6_1_fill.odb). When the router stops on a pin without
+# access point, the routing session starts again from 6_eco_grt.odb with that
+# cell's nets routed again too, up to ECO_ROUTE_TRIES times.
+ECO_ROUTE_TRIES ?= 4
+define eco_run
+	rm -f $(1)/6_1_fill.odb $(1)/6_eco_grt.odb $(1)/6_eco_extra_insts.txt $(1)/6_eco_route.pins
+	$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(1)/6_eco_grt.odb
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  if $(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$try; then \
+	    break; \
+	  fi; \
+	  test -s $(1)/6_eco_route.pins || exit 1; \
+	  echo "ECO routing try $$try stopped on: $$(tr '\n' ' ' < $(1)/6_eco_route.pins)"; \
+	  cat $(1)/6_eco_route.pins >> $(1)/6_eco_extra_insts.txt; \
+	  rm $(1)/6_eco_route.pins; \
+	  test $$try -lt $(ECO_ROUTE_TRIES) || exit 1; \
+	done
+	test -f $(1)/6_1_fill.odb
+endef
