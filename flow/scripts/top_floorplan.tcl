@@ -147,6 +147,38 @@ foreach host $hosts {
   }
 }
 
+# Binding read data fence, under the east strip along the south edge
+set ahb_read [odb::dbRegion_create $block ahb_read]
+$ahb_read setRegionType INCLUSIVE
+odb::dbBox_create $ahb_read [ord::microns_to_dbu [expr {$core_east - $::env(TOP_EAST_STRIP)}]] \
+  [$core yMin] [$core xMax] [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMin]] + $::env(TOP_SOUTH_STRIP) + 10.8}]]
+set ahb_group [odb::dbGroup_create $ahb_read ahb_read]
+# With the registers go the inverters behind them (the scan flops have only
+# an inverted output), which would otherwise stay in the west strip's fence.
+set followers 0
+foreach inst [$block getInsts] {
+  if {![string match {u_ingress/bind_rdata*} [$inst getName]]} {
+    continue
+  }
+  $ahb_group addInst $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [regexp {^u_ingress[./]} [$cell getName]]
+          && [[$cell getMaster] getType] eq "CORE" && ![[$cell getMaster] isSequential]
+          && [$cell getGroup] eq "NULL"} {
+        $ahb_group addInst $cell
+        incr followers
+      }
+    }
+  }
+}
+puts "Binding read data under the east strip: [llength [$ahb_group getInsts]] cells, $followers of them behind the registers"
+
 # West strip fence
 # The credit and grant logic of the west port has most of its inputs on the
 # east side, and the placer would take it across the die, out of reach of the
@@ -155,8 +187,8 @@ foreach host $hosts {
 # registers stay out: they drive ahb_hrdata on the south edge under the east
 # strip, and left free the placer kept them beside the binding SRAM in the west
 # strip, from where that output missed its budget by 61 ps (runs 18 and 22).
-# They are held under the east strip, by the AHB-Lite pins, instead: the
-# SRAM's read data then crosses the die inside a whole cycle.
+# They are held under the east strip, by the AHB-Lite pins, instead (above):
+# the SRAM's read data then crosses the die inside a whole cycle.
 set west_strip [odb::dbRegion_create $block west_strip]
 $west_strip setRegionType INCLUSIVE
 odb::dbBox_create $west_strip [$core xMin] [$core yMin] \
@@ -170,15 +202,3 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Binding read data fence, under the east strip along the south edge
-set ahb_read [odb::dbRegion_create $block ahb_read]
-$ahb_read setRegionType INCLUSIVE
-odb::dbBox_create $ahb_read [ord::microns_to_dbu [expr {$core_east - $::env(TOP_EAST_STRIP)}]] \
-  [$core yMin] [$core xMax] [ord::microns_to_dbu [expr {[ord::dbu_to_microns [$core yMin]] + $::env(TOP_SOUTH_STRIP) + 10.8}]]
-set ahb_group [odb::dbGroup_create $ahb_read ahb_read]
-foreach inst [$block getInsts] {
-  if {[string match {u_ingress/bind_rdata*} [$inst getName]]} {
-    $ahb_group addInst $inst
-  }
-}
-puts "Binding read data registers under the east strip: [llength [$ahb_group getInsts]]"
