@@ -156,8 +156,10 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # Timing ECO on the routed top: repair on the final stage's parasitics, the
 # changed nets routed again, and the final stage rerun on the result
 # Nets of cells within this distance (um) of a new or resized cell in its row
-# are routed again too, since a new cell can take their pins' access points
-TOP_ECO_HALO := 1.0
+# can be routed again too. 0: on the partition (run 23) a halo of 1 um added
+# 909 nets and eight times the router's violations after its first pass, and
+# did not keep pins from losing their access points.
+TOP_ECO_HALO := 0
 TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/eco_timing.tcl \
   flow/scripts/eco_route.tcl mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
