@@ -111,6 +111,7 @@ $(host_stamps)/route.done: $(host_stamps)/route.key $(call host_missing,5_route.
 $(host_stamps)/final.done: $(host_stamps)/final.key $(call host_missing,6_final.gds) \
                            | $(host_stamps)/route.done
 	$(host_orfs) do-finish do-gds
+	cp $(host_results)/6_final.spef $(host_results)/5_route.spef
 	touch $@
 
 # Timing ECO on the routed database: the final stage's fill step is replaced by

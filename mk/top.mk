@@ -150,6 +150,7 @@ $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.sha1
 	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.spef
 
 top-final: $(TOP_RESULTS)/6_final.gds
 

@@ -4,15 +4,15 @@ ptc_host,bench_cycles,5477
 ptc_host,bench_hit_latency_max_cycles,9
 ptc_host,bench_hit_throughput_pct,100
 ptc_host,bench_mixed_hit_latency_max_cycles,9
-ptc_host,cell_area_um2,5715.3
+ptc_host,cell_area_um2,5722.13
 ptc_host,core_area_um2,17009
 ptc_host,die_area_um2,17208.6
 ptc_host,excepted_endpoints,0
 ptc_host,exceptions,1
-ptc_host,hold_slack_ns,0.001256
+ptc_host,hold_slack_ns,0.005949
 ptc_host,period_ns,1.176
-ptc_host,power_mw,40.1729
-ptc_host,setup_slack_ns,-0.009904
+ptc_host,power_mw,40.1738
+ptc_host,setup_slack_ns,0.007673
 ptc_host,synth_cells,32667
 ptc_host,timed_endpoints,29278
-ptc_host,wire_length_um,303720
+ptc_host,wire_length_um,303775

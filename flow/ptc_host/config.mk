@@ -142,5 +142,8 @@ export ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Cells whose pins had no access point in run 23's detailed routing: their
 # nets are routed again from the start
 export ECO_ROUTE_INSTS = u_park_buffer/slot_header\[975\]$$_DFFE_PP_ u_park_buffer/slot_header\[1262\]$$_DFFE_PP_
-# The clock net under run 21's one DRC marker (V1.S.2 at 70.85, 39.32)
+# The clock net under run 21's one DRC marker (V1.S.2 at 70.85, 39.32). Its
+# via onto an ICGx6p67DC's clock pin stands 18 nm from a V1 inside that cell,
+# corner to corner; the keep-out covers the cell's V1 and 10 nm around it.
 export ECO_REROUTE_NETS = clknet_delay_166418
+export ECO_CUT_KEEPOUTS = V1 70.816 39.284 70.854 39.322

@@ -50,6 +50,17 @@ foreach inst $extra {
 }
 utl::info FLW 972 "ECO: $count more nets of [llength $extra] cells routed again"
 
+# Cut keep-outs (ECO_CUT_KEEPOUTS: layer and box in um, four numbers), for
+# the routing session only. Some cells hold cuts of their own that the LEF
+# does not show, and the router can put a via at a corner of one.
+set keepouts {}
+if {[info exists ::env(ECO_CUT_KEEPOUTS)]} {
+  foreach {layer x1 y1 x2 y2} $::env(ECO_CUT_KEEPOUTS) {
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  }
+}
+
 source_step_tcl PRE DETAIL_ROUTE
 set route_log $::env(LOG_DIR)/6_eco_route.drt.log
 utl::teeFileBegin $route_log
@@ -82,6 +93,9 @@ if {$failed} {
 }
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
+}
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -14,8 +14,10 @@ set_propagated_clock [all_clocks]
 # Parasitics of the routed wires, at every corner
 # They are read, not extracted here: extract_parasitics drops the router's
 # patches.
+# 5_route.spef is the final stage's extraction of 5_route.odb, kept by the
+# make rule, since the ECO writes 6_final.spef again.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 
 # Cells as routed
@@ -59,8 +61,10 @@ proc eco_port_buffers {block cell} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
-    set inst [odb::dbInst_create $block $master eco_port_$name]
-    set port_net [odb::dbNet_create $block eco_port_$name]
+    # The net's name differs from the buffer's: a Verilog netlist may not give
+    # a wire and an instance one name
+    set inst [odb::dbInst_create $block $master eco_port_buf_$name]
+    set port_net [odb::dbNet_create $block eco_port_net_$name]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "OUTPUT"} {
