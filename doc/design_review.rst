@@ -93,10 +93,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - The top draws vertical M7 straps across each partition's M6 supply
        pins.
      - Top grid check on the placed layout (runs/06_grid_trial.rst): both
-       supplies in one piece through all four partitions. IR in the whole
-       sign-off runs: partition run 10 VDD 0.45% and VSS 1.68%; top run 18
-       VDD 6.77% and VSS 8.41%, peaking inside the partitions' outlines,
-       so the top's grid over the partitions still misses (open)
+       supplies in one piece through all four partitions. IR in the
+       sign-off runs: partition run 25 VDD 0.61% and VSS 0.61%; top run 24 VDD 5.50%
+       and VSS 6.27% at the one node where the command draws each
+       partition's current, and VDD 0.96% and VSS 1.30% with that current
+       spread along the partition's straps (``make top-ir-spread``)
    * - R11
      - ``MISS_ENTRIES`` tuned to 24,000 cells at synthesis places at about
        28,500.
@@ -161,10 +162,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - The top's run takes each partition's own power at its instance, which
        is the sign-off's default for a hardened block; a figure for
        ``ptc_host`` in the specification's power table is still wanted.
-     - Top sign-off of run 18: VSS 8.41%, VDD 6.77% against 2%, peaking
-       inside the partitions' outlines. ``make top-ir-spread`` (each
-       partition's current drawn along its straps) on runs 18 and 10: VDD
-       2.03%, VSS 2.19%. Open.
+     - Top sign-off of run 24: VSS 6.27%, VDD 5.50% against 2%, at the
+       one node at each partition's centre where the command draws its
+       whole current. ``make top-ir-spread`` (each partition's current
+       drawn along its straps) on runs 24 and 25: VDD 0.96%, VSS 1.30%.
+       Open, as a fault of the command's model (signoff/pending).
    * - M1
      - Found by the message model: a hit passes a waiting header of its own
        key once the entry that the waiting header would have joined has

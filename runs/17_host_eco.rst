@@ -73,3 +73,26 @@ stopped on it). The script now names them ``eco_port_buf_*`` and
 two names by an ``odb`` rename of both objects, and the final stage was then
 run again on it. A rebuild with the corrected script routes from a database
 that differs only in those names.
+
+Run 26
+------
+
+Run 21's V1.S.2 marker came back in run 25 at the same place. The router's
+via onto the clock pin of an ``ICGx6p67DC_ASAP7_75t_L`` (net
+``clknet_delay_166418``) stands 4 nm across and 18 nm up from a V1 that the
+cell's own layout holds, 18.4 nm corner to corner against the deck's 23 nm;
+the LEF does not show that cut, so the router cannot see it. A scan of run
+25's GDS for routed V1 cuts within 23 nm of a cell's V1, corner to corner,
+found that pair and no other. Run 26 repeats run 25 with a V1 keep-out over
+the cell's cut and 10 nm around it for the routing session only
+(``ECO_CUT_KEEPOUTS``), and from run 21's own extraction (``5_route.spef``):
+the ECO had read ``6_final.spef``, which a finished ECO rewrites.
+
+The repair made the same 95 changes. Routing took one session again (402
+violations after the first pass, 53, 37, 7, 2, 2, 0), and the final report
+equals run 25's: -21.4 ps only on the ``scan_en`` paths, no hold violation.
+The same scan of run 26's GDS finds no pair under 23 nm.
+
+.. image:: ../doc/images/ptc_host_routed.png
+   :width: 600
+   :alt: ptc_host of run 26, routed, with its eight SRAMs in one row along the north edge

@@ -254,6 +254,39 @@ have a typical view only. DRC is the router's own count.
      - 0 after 5 passes
      - 5,418 hold buffers at the tree
      -
+   * - 23
+     - ptc_host
+     - commit a6063fa, ECO on run 21 (gate cloning, 1 um halo)
+     - final after ECO, rejected
+     - -107.3 (a cloned buffer's routed net)
+     - -71,694
+     - no violation
+     -
+     - 0 after 8 passes, 3 routing sessions
+     - 91 hold buffers, 2 clones
+     -
+   * - 24
+     - ptc_top
+     - commit c12fbed, views of run 21's final stage
+     - final; ECO stopped in its third routing pass
+     - +42.4
+     - 0
+     - -55.0 (SS, 138 endpoints)
+     - 0
+     - 0 after 8 passes
+     - 3,832 + 1,660 hold buffers
+     - 76,253 with partitions (68%)
+   * - 25
+     - ptc_host
+     - commit a6063fa, ECO on run 21 (sizing only)
+     - final after ECO, signed off but one DRC marker
+     - +7.7 (sign-off); -21.4 in the flow from ``scan_en``
+     - -141 (``scan_en`` paths)
+     - +5.9 (sign-off)
+     -
+     - 0 after 7 passes, one routing session
+     - 41,133 (91 hold buffers and a port buffer added)
+     - 9,979 with SRAMs (59%)
 
 Records
 -------
@@ -270,3 +303,5 @@ Records
    14_top_density_trial
    15_host_rebuild
    16_top_layer_trial
+   17_host_eco
+   18_top_run24

@@ -16,3 +16,10 @@ ptc_host,setup_slack_ns,0.007673
 ptc_host,synth_cells,32667
 ptc_host,timed_endpoints,29278
 ptc_host,wire_length_um,303775
+ptc_top,excepted_endpoints,8
+ptc_top,exceptions,4
+ptc_top,hold_slack_ns,-0.046098
+ptc_top,max_delays_ns,1.176
+ptc_top,period_ns,1.176
+ptc_top,setup_slack_ns,0.042422
+ptc_top,timed_endpoints,34862

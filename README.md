@@ -8,36 +8,33 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_host_routed.png" width="640" alt="ptc_host routed (run 21), with its eight SRAMs in one row along the north edge">
-
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 18: four partitions stacked at R0, the top's cells by unit in the west and east strips, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 24, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Status
 
 First full pass. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL
-freeze). The partition `ptc_host` was built again from synthesis to GDS
-(run 21) with the closure flow of run 17: 0 router violations, and the flow's
-final report on extracted parasitics reads -21.5 ps of setup on a path from
-`scan_en`, which both sign-off modes hold constant, and -3.3 ps of hold at
-one endpoint. Its timing ECO stage repaired mode func to +5.8 ps and hold to
-+8.0 ps, but its detailed route stopped on a pin without access and the
-retry in the same session routed the whole partition afresh, so it was
-stopped: the partition of record is run 21 before the ECO
-(runs/15_host_rebuild.rst).
+freeze). The partition `ptc_host` of record is run 26: run 21's routed
+database after the timing ECO stage (`make host-eco`), which repaired setup
+by sizing, added 91 hold buffers and the missing port buffer on
+`scan_out[4]`, and routed the clock via of run 21's one DRC marker again
+under a cut keep-out (runs/17_host_eco.rst). Its sign-off result is in the
+table below and in runs/excerpts/ptc_host_run26_signoff.txt.
 
-The top `ptc_top` of record is still run 18, built on run 10's views, whose
-detailed routing was cut after two passes. A trial top (run 22, on views of
-run 21's clock-tree stage, runs/16_top_layer_trial.rst) with more of M2 and
-M3 held back in global routing and the outline of 413.2 x 274.9 um routed to
-0 violations in five passes; it has had no sign-off run. Flat timing and the
-clock report across both levels last ran on runs 10 and 18.
-
-Nothing is signed off. The partition's whole sign-off run on run 21 (flow
-of commit e58fd48) passed 22 checks and failed on three items: setup -9.9 ps
-at SS on 14 endpoints, `scan_out[4]` without a port buffer, and one DRC
-marker (V1.S.2); the rest of its failures were open-item rows of run 10
-under which nothing fails any more, since dropped (a rerun of electrical,
-slack, clocks and ir with the new list: OPEN, OPEN, PASS, PASS). What fails is listed in
+The top `ptc_top` of record is run 24, the first top built on views of the
+routed partition (runs/18_top_run24.rst). It routed to 0 violations in 8
+passes, meets setup at every corner (+42.4 ps) and every output budget, now
+that the binding read data registers stand by the AHB-Lite pins. Its sign-off
+(every check but drc, which was not run) fails on hold into the west port's
+first stage (-46.1 ps at SS on 132 endpoints), on the clock slew of 29 top
+register clock pins at TT (66.9 ps against 60) and on IR drop; the top's
+timing ECO that repairs the hold misses was stopped in its routing for lack
+of time. The top's IR figures are not the design's: the sign-off command draws
+each partition's whole current at one node at its centre, where run 24 reads
+VSS 6.27% and VDD 5.50% against 2%. That item stays open as a fault of the
+command (`tool:` in `signoff/pending`), and our own check `make
+top-ir-spread`, which spreads each partition's current along its straps,
+stands in: VDD 0.96% and VSS 1.30% on runs 24 and 25. Nothing is signed off
+at the top. What fails is listed in
 `signoff/pending` with its figure. Figures name the run or commit that made
 them; runs/ has the table and the records.
 
@@ -118,6 +115,7 @@ is the project's sign-off.
 | `make bench` | Design and bench checks at both levels |
 | `make model` | The two Murphi models of the protocol (outside CI, about 7 minutes) |
 | `make host-final`, `make top-final` | Each level through the clock tree and routing to GDS, one stage at a time (`host-cts`, `host-grt`, `host-route` and the same for the top) |
+| `make host-eco`, `make top-eco` | Timing ECO on each level's routed database: repair on its extracted wires, the changed nets routed again, and the final stage rerun |
 | `make top-route TOP_ROUTE_PASSES=1` | The top's detailed routing cut after two passes, as in run 18, for a first look at a layout the router does not finish in time |
 | `make scan-sim` | Shift simulation through every chain of the final netlists of both levels |
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
@@ -125,8 +123,8 @@ is the project's sign-off.
 | `make signoff` | Every level from a clean build to GDS, `signoff run` at both levels and the own checks (outside CI, hours) |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
-(`bash .ci/run`) took 39 minutes on 3 cores of a loaded machine from a clean
-checkout of commit 6ecdf07 with an empty HOME.
+(`bash .ci/run`) took 42 minutes on 2 cores of a loaded machine from a clean
+checkout of commit 07bd784 with an empty HOME.
 
 ## Layout of the repository
 
