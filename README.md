@@ -17,8 +17,9 @@ freeze). The partition `ptc_host` of record is run 26: run 21's routed
 database after the timing ECO stage (`make host-eco`), which repaired setup
 by sizing, added 91 hold buffers and the missing port buffer on
 `scan_out[4]`, and routed the clock via of run 21's one DRC marker again
-under a cut keep-out (runs/17_host_eco.rst). Its sign-off result is in the
-table below and in runs/excerpts/ptc_host_run26_signoff.txt.
+under a cut keep-out (runs/17_host_eco.rst). Its whole sign-off run gives
+SIGNOFF PASS with 27 checks passed (runs/excerpts/ptc_host_run26_signoff.txt):
+setup +7.7 ps, hold +5.9 ps, DRC and LVS clean.
 
 The top `ptc_top` of record is run 24, the first top built on views of the
 routed partition (runs/18_top_run24.rst). It routed to 0 violations in 8
@@ -46,30 +47,30 @@ them; runs/ has the table and the records.
 | Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100 | bench `test=pressure`, commit 11ac0da |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage`, commit 53cb798 |
 | Mutants caught by the top bench (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 53cb798 |
-| Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 21 (RTL of commit 53cb798) |
-| Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 21 |
+| Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 26 (RTL of commit 53cb798) |
+| Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 26 |
 | No control output unknown after reset | none | none | `make four-state`, in CI |
 | Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 to 4,329 flops) | `make scan-sim` on the final netlists of runs 10 and 18 |
-| Partition setup and hold, routed, extracted | 0 or better | setup -9.9 ps at SS (14 of 14,430 endpoints), hold +1.3 ps at FF | partition sign-off, run 21 |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps; mean arrival 291 ps at SS, 60.7 ps of skew, clock slew 44.7 ps | partition sign-off, run 21 |
-| Partition slew | at most 320 ps | no pin over | partition sign-off, run 21 |
-| Partition IR drop | 1% per rail (the partition's share) | 0.61% on the worse rail, fed at the top's M7 crossings | partition sign-off, run 21 |
-| Partition DRC, LVS, routing, grid, equivalence, crossings | clean | one DRC marker (V1.S.2); the rest clean | partition sign-off, run 21 |
-| Partition hold buffers | under 10% of cell area | 6.5% (4,874 buffers); run 21 has 6,517, share not yet measured | run 10 |
-| SLVT share | at most 32% of cells | 14.0% (partition) | run 10 |
-| Partition utilization | 54% | 58.6% with clock and hold buffers | partition sign-off, run 21 |
-| Partition cells, placed | about 24,000 | 41,041 routed, of which 29,941 logic cells | partition sign-off, run 21 (`MISS_ENTRIES` 8) |
-| Top routing | no violation | 9,093 router violations after two passes (cut short); a trial on early partition views routed to 0 in five passes | runs 18 and 22 |
-| Top sign-off (whole run) | SIGNOFF PASS | FAIL so far: 17 checks passed; slack, electrical, clocks, ir, lvs (476 shorts), routing, rtl, structure and equiv failed; drc was still running when this was written | run 18, runs/excerpts/ptc_top_run18_signoff.txt |
-| Flat setup across both levels, SS | 0 or better | -55.3 ps inside the partitions (2,016 endpoints), -40.0 ps inside the top (4), +334.7 ps between levels | `make flat-timing`, runs 10 and 18 |
-| Flat hold across both levels | 0 or better | SS: -21.5 ps inside the top (23 endpoints); FF: -15.6 ps between levels (59), -5.8 ps inside the top (12); partitions +1.0 ps | `make flat-timing`, runs 10 and 18 |
-| Clock insertion, both levels | at most 600 ps | 564.4 ps at SS (latest top register), partition clock pins 224.6 to 229.7 ps | `make clock-report`, runs 10 and 18 |
-| Clock skew over both levels | at most 100 ps | 130.2 ps at SS, 110.3 ps at FF; the top's registers alone spread 130.2 ps and each partition's 104.5 ps at SS | `make clock-report`, runs 10 and 18 |
-| Hold buffers | under 10% of cell area | partition 6.6%, top 7.7%, instance 6.8% | `make area-vt`, runs 10 and 18 |
-| SLVT share, whole instance | at most 32% of cells | 11.4% of cells | `make area-vt`, runs 10 and 18 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 18 |
-| IR drop of both levels, per rail | at most 3% | VDD 0.45% + 6.77% = 7.2%, VSS 1.68% + 8.41% = 10.1% (added by hand; `make ir-sum` needs the top run's report.json, not yet written) | `make ir-sum`, runs 10 and 18 |
-| Top cells of its own | about 14,000 | 33,933 routed, with 5,574 hold buffers | run 18 |
+| Partition setup and hold, routed, extracted | 0 or better | setup +7.7 ps at SS, hold +5.9 ps | partition sign-off, run 26 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps at FF, 39.8 ps at SS; mean arrival 291.6 ps at SS, clock slew 44.7 ps | partition sign-off, run 26 |
+| Partition slew | at most 320 ps | no pin over | partition sign-off, run 26 |
+| Partition IR drop | 1% per rail (the partition's share) | 0.61% on each rail, fed at the top's M7 crossings | partition sign-off, run 25 (run 26: ir PASS) |
+| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 26, runs/excerpts/ptc_host_run26_signoff.txt |
+| Partition hold buffers | under 10% of cell area | 8.42% (6,608 buffers) | `make area-vt`, run 25 |
+| SLVT share | at most 32% of cells | 13.1% (partition) | `make area-vt`, run 25 |
+| Partition utilization | 54% | 58.7% with the clock tree and hold buffers, 54.8% without | `make area-vt`, run 25 |
+| Partition cells, placed | about 24,000 | 41,133 routed | run 26 (`MISS_ENTRIES` 8) |
+| Top routing | no violation | 0 router violations after 8 passes | run 24 |
+| Top sign-off | SIGNOFF PASS | FAIL: every check but drc (not run); hold, clock slew at TT and IR fail, the IR as a fault of the command | run 24, runs/excerpts/ptc_top_run24_signoff.txt |
+| Flat setup across both levels | 0 or better | met at SS and FF: +9.3 ps inside the partitions, +42.4 ps inside the top, +324.1 ps between levels at SS | `make flat-timing`, runs 24 and 25 |
+| Flat hold across both levels | 0 or better | SS: -17.3 ps inside the top (60 endpoints); FF: -19.2 ps from the top into the partitions (58), -0.7 ps inside the top (3); partitions +20.2 ps at SS, +5.2 ps at FF | `make flat-timing`, runs 24 and 25 |
+| Clock insertion, both levels | at most 600 ps | 554.6 ps at SS (an SRAM of u_host0), partition clock pins 214.8 to 224.6 ps | `make clock-report`, runs 24 and 25 |
+| Clock skew over both levels | at most 100 ps | 131.1 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 24 and 25 |
+| Hold buffers | under 10% of cell area | partition 8.42%, top 7.34%, instance 8.21% | `make area-vt`, runs 24 and 25 |
+| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 24 and 25 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 24 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 24 and 25 |
+| Top cells of its own | about 14,000 | 35,017 routed, with 5,492 hold buffers | `make area-vt`, run 24 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
