@@ -96,3 +96,11 @@ The same scan of run 26's GDS finds no pair under 23 nm.
 .. image:: ../doc/images/ptc_host_routed.png
    :width: 600
    :alt: ptc_host of run 26, routed, with its eight SRAMs in one row along the north edge
+
+``signoff run signoff/ptc_host.toml -j 6 --record`` on run 26 gives SIGNOFF
+PASS with 27 checks passed (``runs/excerpts/ptc_host_run26_signoff.txt``):
+setup +7.7 ps and hold +5.9 ps over both modes and all corners, port
+registers within 46.8 ps of their mean at FF (limit 58.8 ps), clock slew
+44.7 ps, IR drop within 1%, DRC with no marker on the 39 windows that the
+deck ran on, LVS, routing, equivalence, gate-level simulation and mutants
+clean.

@@ -287,6 +287,17 @@ have a typical view only. DRC is the router's own count.
      - 0 after 7 passes, one routing session
      - 41,133 (91 hold buffers and a port buffer added)
      - 9,979 with SRAMs (59%)
+   * - 26
+     - ptc_host
+     - commit 07bd784, ECO on run 21 (sizing only, V1 keep-out)
+     - final after ECO, SIGNOFF PASS
+     - +7.7 (sign-off); -21.4 in the flow from ``scan_en``
+     - -141 (``scan_en`` paths)
+     - +5.9 (sign-off)
+     -
+     - 0 after 7 passes, one routing session
+     - 41,133
+     - 9,979 with SRAMs (59%)
 
 Records
 -------
