@@ -162,6 +162,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # did not keep pins from losing their access points.
 TOP_ECO_HALO := 0
 TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/eco_timing.tcl \
+  flow/scripts/top_eco_clock.tcl flow/scripts/top_eco_post.tcl \
   flow/scripts/eco_route.tcl mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 

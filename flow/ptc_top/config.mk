@@ -110,5 +110,37 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/top_layer_rc.tcl
 # Hold read up to 37.5 ps worse at sign-off than the flow had repaired it,
 # once the clock tree was routed, so the ECO repairs it on extracted wires.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 8
+# 3 ps over both modes: 8 ps buffered 1,500 endpoints, most of them SI pins
+# that sign-off passes
+export ECO_HOLD_MARGIN = 3
 export ECO_GLOBAL_ROUTE_TCL = flow/scripts/top_global_route.tcl
+# New nets are timed on wire-load estimates: no cloned gates (run 23).
+export ECO_SETUP_ARGS = -skip_gate_cloning
+
+# Clock gates sized for slew, hold margin at the partitions' edges, and the
+# clock branches measured on the routed wires (top_eco_clock.tcl)
+export ECO_PRE_REPAIR_TCL = flow/scripts/top_eco_clock.tcl
+export ECO_POST_REPAIR_TCL = flow/scripts/top_eco_post.tcl
+# Balancing the branches again (1) puts delay buffers on clock nets whose
+# delay the session can only estimate on wire loads, so it needs a round of
+# its own with a routing and an extraction before the hold repair: two
+# routings of the top, over three hours. Off in the run of record.
+export ECO_CLOCK_BALANCE = 0
+# Delay cells ahead of early branches: LVT, like the tree's buffers, so that
+# a branch moves alike at both corners (an RVT cell gave 60 ps at SS for
+# 22 ps at FF in front of a clock gate)
+export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# Sign-off's 60 ps at the typical corner read 0.75 of the slow corner's slew
+# on run 24 (66.9 ps against 89.0 ps on the same pin)
+export ECO_CLOCK_SLEW_SLOW = 72
+# The partitions' sinks against the target (their clock pins' mean arrival
+# plus the views' insertion), earliest and latest, from the clock report of
+# runs 24 and 25: 434.1 to 516.8 ps at SS and 282.4 to 356.2 ps at FF, against
+# targets of 444.7 and 295.2 ps read on run 24 by this script
+export ECO_HOST_SINKS_SLOW = -10.6 72.1
+export ECO_HOST_SINKS_FAST = -12.8 61.0
+# Skew over both levels aimed at (limit 100)
+export ECO_CLOCK_SKEW = 90
+# Flat timing read hold across the partitions' edges 15.5 to 17.3 ps worse
+# than the views at FF (runs 24 and 25)
+export ECO_EDGE_HOLD_MARGIN = 16

@@ -34,6 +34,9 @@ source_env_var_if_exists ECO_GLOBAL_ROUTE_TCL
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A level's own edits ahead of repair (the top balances its clock branches)
+source_env_var_if_exists ECO_PRE_REPAIR_TCL
+
 # A port buffer for each output whose driver is no buffer, and each input that
 # meets any other cell: the sign-off rule for hardened blocks
 proc eco_is_buffer {iterm} {
@@ -90,19 +93,25 @@ if {[info exists ::env(ECO_PORT_BUFFER)]} {
   eco_port_buffers $block $::env(ECO_PORT_BUFFER)
 }
 
-# Repair
+# Repair, unless ECO_SKIP_REPAIR is 1 (a round that only carries the level's
+# own edits)
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-# Moves that add cells put new nets on estimated wires, which a routed
-# block's congestion can make far longer: ECO_SETUP_ARGS can keep to sizing
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose \
-  {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {![info exists ::env(ECO_SKIP_REPAIR)] || !$::env(ECO_SKIP_REPAIR)} {
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  # Moves that add cells put new nets on estimated wires, which a routed
+  # block's congestion can make far longer: ECO_SETUP_ARGS can keep to sizing
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose \
+    {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+  unset_case_analysis [get_ports scan_en]
+  # Hold with scan_en free covers both modes.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
+# Margins that the level's own edits set on pins stay out of the written SDC
+source_env_var_if_exists ECO_POST_REPAIR_TCL
 
 # New and resized cells
 set changed {}

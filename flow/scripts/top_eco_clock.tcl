@@ -1,0 +1,563 @@
+# Top timing ECO, ahead of repair (ECO_PRE_REPAIR_TCL, sourced by
+# eco_timing.tcl once the routed parasitics are read):
+# 1. the clock branches balanced again to the partitions' registers, now on
+#    extracted wires: the tree step balanced them on placement estimates,
+#    which put the top's registers 39 ps (SS) and 28 ps (FF) before the
+#    partitions' registers once routed;
+# 2. clock gates whose register clock pins are too slow to rise, sized up;
+# 3. hold margin where a path crosses a partition's edge: the partition's
+#    timing view carries no on-chip variation of its own clock tree, so flat
+#    timing reads such paths 15 to 17 ps worse than the views do.
+# Step 1 runs only with ECO_CLOCK_BALANCE = 1; otherwise the branches are
+# measured and reported. With ECO_CLOCK_DRY = 1 the script reports what it
+# would do, and the session stops.
+
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set eco_dry [expr {[info exists ::env(ECO_CLOCK_DRY)] && $::env(ECO_CLOCK_DRY)}]
+# This file is sourced inside a procedure: what procedures share is global
+set ::eco_report [open $::env(REPORTS_DIR)/6_eco_clock.rpt w]
+proc eco_say {text} {
+  puts $::eco_report $text
+  puts $text
+}
+
+# Root of the branch that clocks a net: a clock gate or the buffer of a tap
+proc eco_branch_of {net} {
+  set name [$net getName]
+  if {[info exists ::eco_branch_root($name)]} {
+    return $::eco_branch_root($name)
+  }
+  set root $name
+  if {[string match clknet_tap_* $name]} {
+    set root [[[$net getFirstOutput] getInst] getName]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set root [$inst getName]
+      } else {
+        set root [eco_branch_of [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  set ::eco_branch_root($name) $root
+  return $root
+}
+
+proc eco_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Arrival at a pin in ps at each corner, midway between early and late
+proc eco_pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  set found {}
+  dict for {corner seconds} [dict get $times clk] {
+    dict set found $corner [expr {$seconds * 1e12}]
+  }
+  return $found
+}
+
+# SRAMs and the buffers that clock them, each a branch of its own
+set eco_srams {}
+foreach inst [$block getInsts] {
+  if {[string match clk_sram_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend eco_srams [list [$inst getName] [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+
+# Each branch's registers: mean, least and most arrival at each corner
+proc eco_branch_arrivals {srams} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set branch [eco_branch_of [[sta::sta_to_db_pin $pin] getNet]]
+    dict for {corner seconds} $corners {
+      dict lappend times $branch $corner [expr {$seconds * 1e12}]
+    }
+  }
+  foreach sram $srams {
+    lassign $sram buffer inst
+    dict for {corner time} [eco_pin_arrival $inst/clk] {
+      dict lappend times $buffer $corner $time
+    }
+  }
+  set found {}
+  dict for {branch corners} $times {
+    foreach corner {slow fast} {
+      set values {}
+      foreach {name time} $corners {
+        if {$name eq $corner} {
+          lappend values $time
+        }
+      }
+      dict set found $branch $corner [eco_mean $values]
+      dict set found $branch ${corner}_min [tcl::mathfunc::min {*}$values]
+      dict set found $branch ${corner}_max [tcl::mathfunc::max {*}$values]
+      dict set found $branch count [llength $values]
+    }
+  }
+  return $found
+}
+
+# The pin that delays a branch: a clock gate's clock, or a buffer's input
+proc eco_branch_pin {branch} {
+  set inst [[ord::get_db_block] findInst $branch]
+  expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# Buffers in front of a pin, stacked next to it
+proc eco_delay_pin {inst pin count} {
+  set buffer [[ord::get_db_block] findInst $inst]
+  lassign [[$buffer findITerm $pin] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins [get_pins $inst/$pin] \
+      -location $location -buffer_name eco_clk_delay -net_name eco_clknet_delay
+  }
+}
+
+# The window that the top's registers must keep at each corner so that the
+# skew over both levels stays within ECO_CLOCK_SKEW ps: partition sinks reach
+# from ECO_HOST_SINKS_<CORNER> (earliest and latest, against the target) and
+# every top sink must lie within the skew of both ends.
+proc eco_window {corner} {
+  lassign $::env(ECO_HOST_SINKS_[string toupper $corner]) early late
+  set skew $::env(ECO_CLOCK_SKEW)
+  list [expr {$::eco_target($corner) + $late - $skew}] [expr {$::eco_target($corner) + $early + $skew}]
+}
+
+# How far a unit with count more buffers lies outside the windows
+proc eco_outside {times steps count} {
+  set worst 0
+  foreach corner {slow fast} {
+    lassign [eco_window $corner] low high
+    set shift [expr {$count * [dict get $steps $corner]}]
+    set worst [expr {max($worst, $low - [dict get $times ${corner}_min] - $shift, \
+      [dict get $times ${corner}_max] + $shift - $high)}]
+  }
+  return $worst
+}
+
+# The fewest buffers that bring a unit nearest its windows
+proc eco_padding {times steps} {
+  set best 0
+  set best_error [eco_outside $times $steps 0]
+  for {set count 1} {$count <= 8} {incr count} {
+    set error [eco_outside $times $steps $count]
+    if {$error < $best_error - 0.5 && $best_error > 0} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc eco_median {values} {
+  lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+# Target: the partitions' registers, the mean arrival at their clock pins
+# plus the partition's own insertion from its views
+set eco_hosts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ptc_host"} {
+    lappend eco_hosts [$inst getName]
+  }
+}
+set eco_hosts [lsort $eco_hosts]
+foreach corner {slow fast} {
+  set channel [open $::env(HOST_VIEWS)/ptc_host_$corner.latency]
+  set insertion($corner) [string trim [read $channel]]
+  close $channel
+  set values {}
+  foreach host $eco_hosts {
+    lappend values [dict get [eco_pin_arrival $host/clk] $corner]
+  }
+  set ::eco_target($corner) [expr {[eco_mean $values] + $insertion($corner)}]
+  eco_say [format "%-6s partition pins mean %6.1f, insertion %6.1f, registers aimed at %6.1f ps" \
+    $corner [eco_mean $values] $insertion($corner) $::eco_target($corner)]
+}
+
+proc eco_summary {title srams} {
+  set times [eco_branch_arrivals $srams]
+  foreach corner {slow fast} {
+    set all {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      lappend all [expr {[dict get $corners $corner] * 1e12}]
+    }
+    eco_say [format "%s: %-6s top registers mean %6.1f least %6.1f most %6.1f" $title \
+      $corner [eco_mean $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  }
+  return $times
+}
+
+# Clock slew at the registers: sign-off judges it at the typical corner,
+# which this session does not load. A clock gate whose register clock pins
+# rise slower than ECO_CLOCK_SLEW_SLOW ps at the slow corner takes the next
+# larger gate until they don't (the typical corner read 0.75 of the slow one
+# on the routed top). The nets keep their wires' parasitics.
+proc eco_clock_pin_slews {} {
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] eq [[ord::get_db] findMaster ptc_host]} {
+      continue
+    }
+    # The worst over the loaded corners, which is the slow one
+    set slew [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+    lappend found [list [sta::get_full_name $pin] $slew]
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+proc eco_driver_of {pin_name} {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  return [[$net getFirstOutput] getInst]
+}
+set eco_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set eco_slew_limit $::env(ECO_CLOCK_SLEW_SLOW)
+set eco_resized {}
+for {set round 0} {$round < 4} {incr round} {
+  set over {}
+  foreach entry [eco_clock_pin_slews] {
+    lassign $entry name slew
+    if {$slew <= $eco_slew_limit} {
+      break
+    }
+    set driver [eco_driver_of $name]
+    dict set over [$driver getName] $driver
+  }
+  if {![dict size $over]} {
+    break
+  }
+  dict for {name driver} $over {
+    set master [[$driver getMaster] getName]
+    set index [lsearch $eco_gate_sizes $master]
+    if {$index < 0 || $index == [llength $eco_gate_sizes] - 1} {
+      eco_say "clock slew: $name ($master) drives pins over $eco_slew_limit ps, and is left"
+      continue
+    }
+    set bigger [lindex $eco_gate_sizes [expr {$index + 1}]]
+    if {!$eco_dry} {
+      replace_cell $name $bigger
+    }
+    dict set eco_resized $name $bigger
+    eco_say "clock slew: $name $master -> $bigger"
+  }
+  if {$eco_dry} {
+    break
+  }
+}
+eco_say "slowest register clock pins at the slow corner (ps):"
+foreach entry [lrange [eco_clock_pin_slews] 0 9] {
+  lassign $entry name slew
+  set driver [eco_driver_of $name]
+  eco_say [format "  %-48s %6.1f  %s %s" $name $slew [$driver getName] [[$driver getMaster] getName]]
+}
+
+# The tap above a branch: up through buffers to a clk_tap_* buffer, or ""
+# for a branch fed from the trunk (the SRAMs' buffers)
+proc eco_tap_of {branch} {
+  if {[info exists ::eco_tap($branch)]} {
+    return $::eco_tap($branch)
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst $branch]
+  set tap ""
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[string match clk_tap_* [$inst getName]]} {
+      set tap [$inst getName]
+      break
+    }
+    set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  set ::eco_tap($branch) $tap
+  return $tap
+}
+
+# Units that take delay buffers, with their registers' mean, least and most
+# arrival at both corners: a branch, or a tap with all the branches below it
+proc eco_units {level srams} {
+  set branches [eco_branch_arrivals $srams]
+  if {$level eq "branch"} {
+    return $branches
+  }
+  set units {}
+  dict for {branch times} $branches {
+    set tap [eco_tap_of $branch]
+    if {$tap eq ""} {
+      continue
+    }
+    foreach corner {slow fast} {
+      dict lappend means $tap $corner [dict get $times $corner]
+      dict lappend means $tap ${corner}_min [dict get $times ${corner}_min]
+      dict lappend means $tap ${corner}_max [dict get $times ${corner}_max]
+    }
+  }
+  dict for {tap lists} $means {
+    foreach corner {slow fast} {
+      dict set units $tap $corner [eco_mean [dict get $lists $corner]]
+      dict set units $tap ${corner}_min [tcl::mathfunc::min {*}[dict get $lists ${corner}_min]]
+      dict set units $tap ${corner}_max [tcl::mathfunc::max {*}[dict get $lists ${corner}_max]]
+    }
+  }
+  return $units
+}
+
+# One buffer first gives each unit that starts early its step at both
+# corners, then three quarters of the count that brings it nearest its
+# windows, then two rounds complete it. A step is held near the median step,
+# since a unit's reading also carries what its neighbours' buffers did to
+# shared nets. A unit that is only late is left.
+proc eco_pad_rounds {level srams} {
+  set added 0
+  set steps {}
+  for {set round 0} {$round < 4} {incr round} {
+    set before [eco_units $level $srams]
+    set padded {}
+    dict for {unit times} $before {
+      if {[dict exists $steps $unit]} {
+        set count [eco_padding $times [dict get $steps $unit]]
+        if {$round == 1} {
+          set count [expr {$count > 0 ? max(1, int(0.75 * $count)) : 0}]
+        }
+      } else {
+        # First buffer where a unit starts before its window at a corner
+        set count 0
+        foreach corner {slow fast} {
+          if {[lindex [eco_window $corner] 0] - [dict get $times ${corner}_min] > 0.5} {
+            set count 1
+          }
+        }
+      }
+      if {$count > 0} {
+        eco_delay_pin $unit [eco_branch_pin $unit] $count
+        dict set padded $unit $count
+        incr added $count
+      }
+    }
+    if {[dict size $padded] == 0} {
+      break
+    }
+    set after [eco_units $level $srams]
+    foreach corner {slow fast} {
+      set rises {}
+      dict for {unit count} $padded {
+        dict set rise $unit $corner \
+          [expr {([dict get $after $unit $corner] - [dict get $before $unit $corner]) / $count}]
+        lappend rises [dict get $rise $unit $corner]
+      }
+      set typical($corner) [eco_median $rises]
+    }
+    dict for {unit count} $padded {
+      foreach corner {slow fast} {
+        set step [dict get $rise $unit $corner]
+        set step [expr {min(max($step, 0.6 * $typical($corner)), 1.6 * $typical($corner))}]
+        dict set steps $unit $corner [expr {max(2.0, $step)}]
+      }
+    }
+    eco_say "$level round $round: [dict size $padded] units, buffers so far $added"
+  }
+  return $added
+}
+
+# A unit that lies after its window at a corner loses the delay buffers
+# that an earlier round put in front of it, one a round: the delay of a new
+# buffer's nets was estimated on wire loads, and the extracted wires can read
+# otherwise. Only buffers of this script (eco_clk_delay*) are taken out.
+proc eco_front_buffer {unit} {
+  set inst [[ord::get_db_block] findInst $unit]
+  set net [[$inst findITerm [eco_branch_pin $unit]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match eco_clk_delay* [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc eco_remove_buffer {buffer} {
+  set in [[$buffer findITerm A] getNet]
+  set out [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $buffer
+  if {[$out getWire] ne "NULL"} {
+    odb::dbWire_destroy [$out getWire]
+  }
+  odb::dbNet_destroy $out
+  if {[$in getWire] ne "NULL"} {
+    odb::dbWire_destroy [$in getWire]
+  }
+}
+proc eco_trim_rounds {level srams} {
+  set removed 0
+  for {set round 0} {$round < 3} {incr round} {
+    set count 0
+    dict for {unit times} [eco_units $level $srams] {
+      set late 0
+      foreach corner {slow fast} {
+        if {[dict get $times ${corner}_max] > [lindex [eco_window $corner] 1] + 0.5} {
+          set late 1
+        }
+      }
+      set buffer [expr {$late ? [eco_front_buffer $unit] : ""}]
+      if {$buffer ne ""} {
+        eco_say "late: $unit loses [$buffer getName]"
+        eco_remove_buffer $buffer
+        incr count
+      }
+    }
+    incr removed $count
+    if {!$count} {
+      break
+    }
+  }
+  return $removed
+}
+
+# Taps first, then what each branch still lacks
+set eco_before [eco_summary "routed" $eco_srams]
+foreach corner {slow fast} {
+  eco_say [format "%-6s window for the top's registers %6.1f to %6.1f ps" $corner {*}[eco_window $corner]]
+}
+set eco_plan [eco_units tap $eco_srams]
+eco_say "taps: least and most arrival at slow, then at fast"
+dict for {tap times} $eco_plan {
+  eco_say [format "  %-28s %6.1f %6.1f  %6.1f %6.1f" $tap [dict get $times slow_min] [dict get $times slow_max] \
+    [dict get $times fast_min] [dict get $times fast_max]]
+}
+set eco_added 0
+set eco_removed 0
+if {!$eco_dry && $::env(ECO_CLOCK_BALANCE)} {
+  incr eco_removed [eco_trim_rounds branch $eco_srams]
+  incr eco_removed [eco_trim_rounds tap $eco_srams]
+  incr eco_added [eco_pad_rounds tap $eco_srams]
+  incr eco_added [eco_pad_rounds branch $eco_srams]
+}
+eco_say "$eco_removed delay buffers of an earlier round taken out"
+eco_say "$eco_added delay buffers in front of clock gates, taps and SRAMs"
+set eco_after [eco_summary "balanced" $eco_srams]
+eco_say "branch  count  slow: mean least most  fast: mean least most  routed slow fast"
+dict for {branch corners} $eco_after {
+  eco_say [format "%-36s %4d %6.1f %6.1f %6.1f  %6.1f %6.1f %6.1f  %6.1f %6.1f" $branch \
+    [dict get $corners count] \
+    [dict get $corners slow] [dict get $corners slow_min] [dict get $corners slow_max] \
+    [dict get $corners fast] [dict get $corners fast_min] [dict get $corners fast_max] \
+    [dict get $eco_before $branch slow] [dict get $eco_before $branch fast]]
+}
+
+# Port budgets stay against the reference register that the routed stage's
+# SDC names; its move against the registers' mean is reported.
+set channel [open $::env(RESULTS_DIR)/5_route.sdc]
+regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $channel] -> eco_reference
+close $channel
+foreach corner {slow fast} {
+  eco_say [format "%-6s mean register clock arrival %6.1f ps, reference register %s %6.1f ps" $corner \
+    [mean_clock_arrival clk $corner] $eco_reference [dict get [eco_pin_arrival $eco_reference] $corner]]
+}
+
+# Hold margin where a path crosses a partition's edge: the partitions' clock
+# pins, for paths into them, and the top registers that partition outputs
+# reach, for paths out of them, get ECO_EDGE_HOLD_MARGIN ps more hold
+# uncertainty than the clock's. ECO_POST_REPAIR_TCL takes it off again.
+# The clock's own hold uncertainty is 8 ps (constraints/ptc_top_common.sdc).
+set eco_hold_uncertainty [expr {8.0 + $::env(ECO_EDGE_HOLD_MARGIN)}]
+set ::eco_margin_pins {}
+foreach host $eco_hosts {
+  lappend ::eco_margin_pins $host/clk
+}
+set eco_outputs {}
+foreach host $eco_hosts {
+  foreach iterm [[$block findInst $host] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend eco_outputs $host/[[$iterm getMTerm] getName]
+    }
+  }
+}
+# Registers (and clock gates, and SRAMs) that the partitions' outputs reach
+# through the top's logic
+set eco_registers {}
+set eco_seen {}
+set eco_front {}
+foreach name $eco_outputs {
+  lassign [split $name /] host pin
+  set net [[[$block findInst $host] findITerm $pin] getNet]
+  lappend eco_front $net
+  dict set eco_seen [$net getName] 1
+}
+for {set depth 0} {$depth < 16 && [llength $eco_front]} {incr depth} {
+  set next {}
+  foreach net $eco_front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "ptc_host"} {
+        continue
+      }
+      set clock_pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : ([$inst findITerm clk] ne "NULL" ? "clk" : "")}]
+      if {$clock_pin ne ""} {
+        dict set eco_registers [$inst getName]/$clock_pin 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $eco_seen [[$out getNet] getName]]} {
+          dict set eco_seen [[$out getNet] getName] 1
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set eco_front $next
+}
+lappend ::eco_margin_pins {*}[dict keys $eco_registers]
+# Pin objects by name: the names hold brackets, which get_pins reads as
+# patterns
+proc eco_pins {names} {
+  set pins {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "ECO: no pin $name"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+set eco_violations [sta::endpoint_violation_count min]
+set_clock_uncertainty -hold $eco_hold_uncertainty [eco_pins $::eco_margin_pins]
+eco_say "hold endpoints that miss: $eco_violations, with the margin [sta::endpoint_violation_count min]"
+eco_say [format "hold uncertainty %.1f ps on %d partition clock pins and %d top register clock pins" \
+  $eco_hold_uncertainty [llength $eco_hosts] [dict size $eco_registers]]
+close $::eco_report
+if {$eco_dry} {
+  source $::env(ECO_POST_REPAIR_TCL)
+  exit 0
+}
