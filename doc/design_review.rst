@@ -94,7 +94,7 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        pins.
      - Top grid check on the placed layout (runs/06_grid_trial.rst): both
        supplies in one piece through all four partitions. IR in the
-       sign-off runs: partition run 25 VDD 0.61% and VSS 0.61%; top run 24 VDD 5.50%
+       sign-off runs: partition run 25 VDD 0.61% and VSS 0.61%; top runs 24 and 27 VDD 5.50%
        and VSS 6.27% at the one node where the command draws each
        partition's current, and VDD 0.96% and VSS 1.30% with that current
        spread along the partition's straps (``make top-ir-spread``)
@@ -111,10 +111,12 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - minor
      - A balanced tree in the west strip with one branch point per channel
        and equal runs to the partition clock pins.
-     - Clock arrival report at both corners (``make clock-report``, runs 10
-       and 18): the four partition clock pins lie within 5.1 ps of each
-       other at SS, but skew over both levels is 130.2 ps at SS and
-       110.3 ps at FF (open)
+     - Clock arrival report at both corners (``make clock-report``, runs 26
+       and 27): the four partition clock pins lie within 9.5 ps of each
+       other, but skew over both levels is 130.8 ps at SS and 101.7 ps at
+       FF (open): the tree step balanced the top's branches on placement
+       estimates, and routed they arrive some 40 ps before the partitions'
+       registers (runs/19_top_eco.rst)
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
@@ -162,10 +164,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - The top's run takes each partition's own power at its instance, which
        is the sign-off's default for a hardened block; a figure for
        ``ptc_host`` in the specification's power table is still wanted.
-     - Top sign-off of run 24: VSS 6.27%, VDD 5.50% against 2%, at the
+     - Top sign-off of runs 24 and 27: VSS 6.27%, VDD 5.50% against 2%, at the
        one node at each partition's centre where the command draws its
        whole current. ``make top-ir-spread`` (each partition's current
-       drawn along its straps) on runs 24 and 25: VDD 0.96%, VSS 1.30%.
+       drawn along its straps) on runs 24 and 25, and 27 and 26: VDD 0.96%,
+       VSS 1.30%.
        Open, as a fault of the command's model (signoff/pending).
    * - M1
      - Found by the message model: a hit passes a waiting header of its own

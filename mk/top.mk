@@ -166,7 +166,18 @@ TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/ec
   flow/scripts/eco_route.tcl mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 
+# Two rounds: the second repairs, on the first's extracted wires, what the
+# first left because it timed its new nets on wire-load estimates (run 27:
+# hold -7.6 ps at FF into four SRAM data pins). The second round starts from
+# the first's final stage, copied over 5_route.*, so after a finished ECO
+# those files hold the ECO's result, and a new make top-eco without a new
+# route stage runs two more rounds on it.
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
+	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
+	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.spef
 	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
 	touch $@

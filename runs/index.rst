@@ -298,6 +298,17 @@ have a typical view only. DRC is the router's own count.
      - 0 after 7 passes, one routing session
      - 41,133
      - 9,979 with SRAMs (59%)
+   * - 27
+     - ptc_top
+     - commit 3cc1203, run 24 through one ECO round
+     - final after ECO, signed off but hold at FF
+     - +41.9
+     - 0
+     - -7.6 (sign-off, FF, 4 endpoints into one SRAM)
+     -
+     - 0 after 5 passes, one routing session
+     - 35,933 (912 hold buffers, 22 clock gates sized up)
+     - 5,525 of the top's own cells
 
 Records
 -------
@@ -316,3 +327,4 @@ Records
    16_top_layer_trial
    17_host_eco
    18_top_run24
+   19_top_eco

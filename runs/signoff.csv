@@ -16,10 +16,21 @@ ptc_host,setup_slack_ns,0.007673
 ptc_host,synth_cells,32667
 ptc_host,timed_endpoints,29278
 ptc_host,wire_length_um,303775
+ptc_top,bench_busy_hit_throughput_pct,100
+ptc_top,bench_cycles,5477
+ptc_top,bench_hit_latency_max_cycles,9
+ptc_top,bench_hit_throughput_pct,100
+ptc_top,bench_mixed_hit_latency_max_cycles,9
+ptc_top,cell_area_um2,5525.3
+ptc_top,core_area_um2,112093
+ptc_top,die_area_um2,113574
 ptc_top,excepted_endpoints,8
 ptc_top,exceptions,4
-ptc_top,hold_slack_ns,-0.046098
+ptc_top,hold_slack_ns,-0.007557
 ptc_top,max_delays_ns,1.176
 ptc_top,period_ns,1.176
-ptc_top,setup_slack_ns,0.042422
+ptc_top,power_mw,182.067
+ptc_top,setup_slack_ns,0.041873
+ptc_top,synth_cells,26728
 ptc_top,timed_endpoints,34862
+ptc_top,wire_length_um,377839

@@ -8,7 +8,7 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 24, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 27, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Status
 
@@ -21,21 +21,24 @@ under a cut keep-out (runs/17_host_eco.rst). Its whole sign-off run gives
 SIGNOFF PASS with 27 checks passed (runs/excerpts/ptc_host_run26_signoff.txt):
 setup +7.7 ps, hold +5.9 ps, DRC and LVS clean.
 
-The top `ptc_top` of record is run 24, the first top built on views of the
-routed partition (runs/18_top_run24.rst). It routed to 0 violations in 8
-passes, meets setup at every corner (+42.4 ps) and every output budget, now
-that the binding read data registers stand by the AHB-Lite pins. Its sign-off
-(every check but drc, which was not run) fails on hold into the west port's
-first stage (-46.1 ps at SS on 132 endpoints), on the clock slew of 29 top
-register clock pins at TT (66.9 ps against 60) and on IR drop; the top's
-timing ECO that repairs the hold misses was stopped in its routing for lack
-of time. The top's IR figures are not the design's: the sign-off command draws
-each partition's whole current at one node at its centre, where run 24 reads
-VSS 6.27% and VDD 5.50% against 2%. That item stays open as a fault of the
-command (`tool:` in `signoff/pending`), and our own check `make
-top-ir-spread`, which spreads each partition's current along its straps,
-stands in: VDD 0.96% and VSS 1.30% on runs 24 and 25. Nothing is signed off
-at the top. What fails is listed in
+The top `ptc_top` of record is run 27: run 24, the first top built on views
+of the routed partition (runs/18_top_run24.rst), through one round of the
+top's timing ECO (runs/19_top_eco.rst). The ECO sized up 22 clock gates for
+clock slew, added 912 hold buffers, and repaired the paths across the
+partitions' edges with 16 ps more hold margin, since the partition's timing
+views carry no on-chip variation of its own clock tree. Its whole sign-off
+run (runs/excerpts/ptc_top_run27_signoff.txt) passed 27 checks, drc and
+clocks among them, and failed on hold alone: -7.6 ps at FF on 4 of 17,183
+endpoints, into the data pins of one SRAM of the directory cache. IR stays
+open: the sign-off command draws each partition's whole current at one node
+at its centre, where runs 24 and 27 read VSS 6.27% and VDD 5.50% against
+2%. That item stays open as a fault of the command (`tool:` in
+`signoff/pending`), and our own check `make top-ir-spread`, which spreads
+each partition's current along its straps, stands in. Nothing is signed off
+at the top. Across both levels, flat timing meets setup everywhere and hold
+everywhere but at those four SRAM pins; the clock skew over both levels,
+130.8 ps at SS against 100, is the largest open item: the top's registers
+are clocked some 40 ps before the partitions'. What fails is listed in
 `signoff/pending` with its figure. Figures name the run or commit that made
 them; runs/ has the table and the records.
 
@@ -60,17 +63,17 @@ them; runs/ has the table and the records.
 | SLVT share | at most 32% of cells | 13.1% (partition) | `make area-vt`, run 25 |
 | Partition utilization | 54% | 58.7% with the clock tree and hold buffers, 54.8% without | `make area-vt`, run 25 |
 | Partition cells, placed | about 24,000 | 41,133 routed | run 26 (`MISS_ENTRIES` 8) |
-| Top routing | no violation | 0 router violations after 8 passes | run 24 |
-| Top sign-off | SIGNOFF PASS | FAIL: every check but drc (not run); hold, clock slew at TT and IR fail, the IR as a fault of the command | run 24, runs/excerpts/ptc_top_run24_signoff.txt |
-| Flat setup across both levels | 0 or better | met at SS and FF: +9.3 ps inside the partitions, +42.4 ps inside the top, +324.1 ps between levels at SS | `make flat-timing`, runs 24 and 25 |
-| Flat hold across both levels | 0 or better | SS: -17.3 ps inside the top (60 endpoints); FF: -19.2 ps from the top into the partitions (58), -0.7 ps inside the top (3); partitions +20.2 ps at SS, +5.2 ps at FF | `make flat-timing`, runs 24 and 25 |
-| Clock insertion, both levels | at most 600 ps | 554.6 ps at SS (an SRAM of u_host0), partition clock pins 214.8 to 224.6 ps | `make clock-report`, runs 24 and 25 |
-| Clock skew over both levels | at most 100 ps | 131.1 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 24 and 25 |
-| Hold buffers | under 10% of cell area | partition 8.42%, top 7.34%, instance 8.21% | `make area-vt`, runs 24 and 25 |
-| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 24 and 25 |
+| Top routing | no violation | 0 router violations (run 24: after 8 passes; the ECO of run 27: after 5) | runs 24 and 27 |
+| Top sign-off | SIGNOFF PASS | FAIL: 27 checks passed, drc among them; hold -7.6 ps at FF on 4 endpoints; IR open as a fault of the command | run 27, runs/excerpts/ptc_top_run27_signoff.txt |
+| Flat setup across both levels | 0 or better | met at SS and FF: +9.3 ps inside the partitions, +41.9 ps inside the top, +324.1 ps between levels at SS | `make flat-timing`, runs 26 and 27 |
+| Flat hold across both levels | 0 or better | SS: met (+4.0 ps); FF: -7.6 ps inside the top (4 endpoints, one SRAM's data pins), +2.2 ps between levels, +5.2 ps inside the partitions | `make flat-timing`, runs 26 and 27 |
+| Clock insertion, both levels | at most 600 ps | 554.7 ps at SS (an SRAM of u_host0), partition clock pins 214.8 to 224.7 ps | `make clock-report`, runs 26 and 27 |
+| Clock skew over both levels | at most 100 ps | 130.8 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 26 and 27 |
+| Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 25 and 27 |
+| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 25 and 27 |
 | Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 24 |
 | IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 24 and 25 |
-| Top cells of its own | about 14,000 | 35,017 routed, with 5,492 hold buffers | `make area-vt`, run 24 |
+| Top cells of its own | about 14,000 | 35,933 routed, with 6,404 hold buffers | `make area-vt`, run 27 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
