@@ -53,7 +53,7 @@ them; runs/ has the table and the records.
 | Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 26 (RTL of commit 53cb798) |
 | Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 26 |
 | No control output unknown after reset | none | none | `make four-state`, in CI |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 to 4,329 flops) | `make scan-sim` on the final netlists of runs 10 and 18 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim` on the final netlists of runs 26 and 27 |
 | Partition setup and hold, routed, extracted | 0 or better | setup +7.7 ps at SS, hold +5.9 ps | partition sign-off, run 26 |
 | Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps at FF, 39.8 ps at SS; mean arrival 291.6 ps at SS, clock slew 44.7 ps | partition sign-off, run 26 |
 | Partition slew | at most 320 ps | no pin over | partition sign-off, run 26 |
@@ -71,8 +71,8 @@ them; runs/ has the table and the records.
 | Clock skew over both levels | at most 100 ps | 130.8 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 26 and 27 |
 | Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 25 and 27 |
 | SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 25 and 27 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 24 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 24 and 25 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 27 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 26 and 27 |
 | Top cells of its own | about 14,000 | 35,933 routed, with 6,404 hold buffers | `make area-vt`, run 27 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
