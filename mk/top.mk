@@ -168,7 +168,8 @@ $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 
 # Two rounds: the second repairs, on the first's extracted wires, what the
 # first left because it timed its new nets on wire-load estimates (run 27:
-# hold -7.6 ps at FF into four SRAM data pins). The second round starts from
+# hold -7.6 ps at FF into four SRAM data pins; its second round, run 28, was
+# stopped in its routing, runs/19_top_eco.rst). The second round starts from
 # the first's final stage, copied over 5_route.*, so after a finished ECO
 # those files hold the ECO's result, and a new make top-eco without a new
 # route stage runs two more rounds on it.

@@ -113,4 +113,8 @@ Run 28
 (copied over ``5_route.*``). On run 27's extracted wires the session read
 the four SRAM endpoints at -7.6 ps, as sign-off did, and 4 endpoints under
 the edge margin; its repair added 18 hold buffers, and 36 nets were routed
-again.
+again. The routing session took 8 minutes of pin access and 35 minutes for
+its first pass (62 violations); its second pass still held 57 at 80% after
+32 minutes, and the run was stopped, since another pass and a whole sign-off
+would not have finished within the session. Run 27 stays the top of record,
+and the second round of ``make top-eco`` has not yet routed to the end.

@@ -309,6 +309,17 @@ have a typical view only. DRC is the router's own count.
      - 0 after 5 passes, one routing session
      - 35,933 (912 hold buffers, 22 clock gates sized up)
      - 5,525 of the top's own cells
+   * - 28
+     - ptc_top
+     - commit 64aeff4, run 27 through the ECO's second round
+     - detailed route, stopped in its second pass
+     - +41.9 (ECO session)
+     - 0
+     - +3.0 (ECO session)
+     -
+     - 62 after the first pass, 57 at 80% of the second
+     - 18 hold buffers added
+     -
 
 Records
 -------
