@@ -119,7 +119,7 @@ is the project's sign-off.
 | `make bench` | Design and bench checks at both levels |
 | `make model` | The two Murphi models of the protocol (outside CI, about 7 minutes) |
 | `make host-final`, `make top-final` | Each level through the clock tree and routing to GDS, one stage at a time (`host-cts`, `host-grt`, `host-route` and the same for the top) |
-| `make host-eco`, `make top-eco` | Timing ECO on each level's routed database: repair on its extracted wires, the changed nets routed again, and the final stage rerun |
+| `make host-eco`, `make top-eco` | Timing ECO on each level's routed database: repair on its extracted wires, the changed nets routed again, and the final stage rerun; at the top also clock gates sized for slew and extra hold margin across the partitions' edges, in two rounds (run 27 is the first round; the second, run 28, was stopped in its routing) |
 | `make top-route TOP_ROUTE_PASSES=1` | The top's detailed routing cut after two passes, as in run 18, for a first look at a layout the router does not finish in time |
 | `make scan-sim` | Shift simulation through every chain of the final netlists of both levels |
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
