@@ -1,6 +1,6 @@
 # ptc_top through placement, with ptc_host as a hardened block
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final top-eco \
+.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final top-eco top-swap \
   top-bumps host-ir-sources top-early top-image top-clean top-force
 
 TOP_BUILD := build/ptc_top
@@ -166,24 +166,51 @@ TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/ec
   flow/scripts/eco_route.tcl mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 
-# Two rounds: the second repairs, on the first's extracted wires, what the
-# first left because it timed its new nets on wire-load estimates (run 27:
-# hold -7.6 ps at FF into four SRAM data pins; its second round, run 28, was
-# stopped in its routing, runs/19_top_eco.rst). The second round starts from
-# the first's final stage, copied over 5_route.*, so after a finished ECO
-# those files hold the ECO's result, and a new make top-eco without a new
-# route stage runs two more rounds on it.
+# One round, as run 27 was made (runs/19_top_eco.rst).
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
 	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
 	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.spef
-	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
-	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	for kind in odb sdc spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_eco_final.$$kind; done
 	touch $@
 
 top-eco: $(TOP_BUILD)/eco.done
+
+# Threshold-voltage ECO on the routed top, after the timing ECO: top_swap.py
+# chooses LVT cells to make RVT, for the clock skew over both levels and the
+# last hold misses, in flat OpenSTA sessions of both levels' final netlists and
+# parasitics; top_swap_apply.tcl swaps them in the routed database, whose
+# wires stay as they are, and the final stage and the GDS are made again. It
+# starts from the timing ECO's results, kept as 6_eco_final.*, since it writes
+# 6_final.* itself.
+# A second round of the timing ECO (run 28) routed for over an hour without
+# converging; this needs no routing (runs/20_top_swap.rst).
+TOP_SWAP_INPUTS := $(TOP_BUILD)/eco.sha1 flow/scripts/top_swap.py flow/scripts/top_swap_probe.tcl \
+  flow/scripts/top_swap_apply.tcl flow/scripts/top_swap_fit.tcl tools/flat_session.tcl \
+  constraints/ptc_top_func.sdc \
+  constraints/ptc_top_common.sdc
+$(eval $(call top_stamp,swap,$(TOP_SWAP_INPUTS)))
+TOP_SWAP_OUT := $(TOP_BUILD)/swap
+top_swap_libs = $(sort $(filter-out %/ptc_host_slow.lib %/ptc_host_fast.lib, \
+  $(shell $(HOST_FLOW) print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //') \
+  $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')))
+
+top_flow_libs = $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+$(TOP_BUILD)/swap.done: $(TOP_BUILD)/swap.sha1 $(TOP_BUILD)/eco.done
+	rm -rf $(TOP_SWAP_OUT)
+	python3 flow/scripts/top_swap.py --out $(TOP_SWAP_OUT) \
+	  --host-netlist $(HOST_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_eco_final.v \
+	  --host-spef-SS $(HOST_RESULTS)/6_final.spef --host-spef-FF $(HOST_RESULTS)/6_final.spef \
+	  --top-spef-SS $(TOP_RESULTS)/6_eco_final.spef --top-spef-FF $(TOP_RESULTS)/6_eco_final.spef \
+	  --libs-SS "$(call top_swap_libs,SLOW)" --libs-FF "$(call top_swap_libs,FAST)" \
+	  --top-libs-SS "$(call top_flow_libs,SLOW)" --top-libs-FF "$(call top_flow_libs,FAST)" \
+	  --odb $(TOP_RESULTS)/6_eco_final.odb
+	SWAP_FILE=$(CURDIR)/$(TOP_SWAP_OUT)/swaps.txt $(TOP_FLOW) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_swap_apply.tcl RUN_LOG_NAME_STEM=6_swap
+	$(TOP_FLOW) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+top-swap: $(TOP_BUILD)/swap.done
 
 # Supply bumps for sign-off's power sources, from the grid as built
 top-bumps: $(TOP_RESULTS)/3_place.odb

@@ -304,7 +304,7 @@ have a typical view only. DRC is the router's own count.
      - final after ECO, signed off but hold at FF
      - +41.9
      - 0
-     - -7.6 (sign-off, FF, 4 endpoints into one SRAM)
+     - -7.6 (sign-off, FF, 4 endpoints: one SRAM data pin, three scan-in pins)
      -
      - 0 after 5 passes, one routing session
      - 35,933 (912 hold buffers, 22 clock gates sized up)
@@ -319,6 +319,17 @@ have a typical view only. DRC is the router's own count.
      -
      - 62 after the first pass, 57 at 80% of the second
      - 18 hold buffers added
+     -
+   * - 29
+     - ptc_top
+     - run 27 through the threshold-voltage ECO (make top-swap)
+     - 155 cells swapped in the routed database; final stage and sign-off lost with the machine
+     - +9.3 (driver, flat, SS, inside the partitions)
+     - 0
+     - +2.75 (driver, flat and top alone, FF)
+     -
+     - no routing
+     - 155 cells from LVT to RVT
      -
 
 Records
@@ -339,3 +350,4 @@ Records
    17_host_eco
    18_top_run24
    19_top_eco
+   20_top_swap

@@ -101,6 +101,30 @@ if {[llength $unbound]} {
   fail "[llength $unbound] instances have no Liberty cell, such as [lrange $unbound 0 2]"
 }
 
+# Cell swaps of the top's threshold-voltage ECO (flow/scripts/top_swap.py), one
+# "instance cell" line each, applied before the constraints, whose port budgets
+# follow the mean clock arrival. Unset for the own checks.
+if {[info exists ::env(FLAT_SWAPS)] && $::env(FLAT_SWAPS) ne ""} {
+  set stream [open $::env(FLAT_SWAPS)]
+  set swapped 0
+  foreach line [split [read $stream] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line name cell
+    set instance [get_cells -quiet $name]
+    set target [get_lib_cells -quiet */$cell]
+    if {$instance eq "" || $target eq ""} {
+      puts "FAIL: swap $name to $cell: no such instance or cell"
+      exit 1
+    }
+    replace_cell $instance [lindex $target 0]
+    incr swapped
+  }
+  close $stream
+  progress "$swapped cells swapped"
+}
+
 # Parasitics
 # The top's SPEF must be read first. Read after the partitions', it replaces their
 # part of every net that crosses a partition pin, and those nets lose the wire

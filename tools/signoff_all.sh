@@ -20,10 +20,11 @@ step() {
   fi
 }
 
-# Partition, then its views, then the top built on them
-step host-final make host-final
+# Partition through its timing ECO, then its views, then the top built on them,
+# through its timing ECO and its threshold-voltage ECO
+step host-eco make host-eco
 step host-signoff signoff run signoff/ptc_host.toml -j "$cores" --out build/signoff/ptc_host
-step top-final make top-final HOST_ABSTRACT_SOURCE=6_final TOP_CORES="$cores"
+step top-swap make top-swap HOST_ABSTRACT_SOURCE=6_final TOP_CORES="$cores"
 step top-signoff signoff run signoff/ptc_top.toml -j "$cores" --out build/signoff/ptc_top
 
 # Own checks across both levels
