@@ -97,11 +97,15 @@ Its whole sign-off run (``signoff run signoff/ptc_top.toml -j 14 --record``,
 49 minutes, excerpt runs/excerpts/ptc_top_run27_signoff.txt) passed 27
 checks, drc among them (the deck ran on 236 of the die's 1,176 windows, in
 2,962 s), and clocks, so every top register clock pin is within 60 ps at TT
-now. It failed on hold alone: -7.6 ps at FF on 4 of 17,183 endpoints, from
-``u_dir_cache/write_tag`` into the data pins of the directory cache's SRAM
-``g_way[1]``, whose Liberty asks 50 ps of hold. The ECO session had read
-every endpoint at +3.0 ps or better; it timed the new hold buffers' nets on
-wire-load estimates, the likely cause, which was not traced further.
+now. It failed on hold alone: -7.6 ps at FF on 4 of 17,183 endpoints. One is a
+data pin of the directory cache's SRAM ``g_way[1]``, from
+``u_dir_cache/write_tag[9]`` into ``wd_in[9]`` (-7.6 ps; the SRAM's Liberty
+asks 50 ps of hold); the other three are scan-in pins in ``u_egress``, from
+``queue[7][103]``, ``queue[3][92]`` and ``queue[7][105]`` (-1.9, -1.7 and
+-0.9 ps; TNS -12.1 ps in all). An earlier version of this record named all
+four as SRAM data pins; the report's endpoint list shows one. The ECO session
+had read every endpoint at +3.0 ps or better; it timed the new hold buffers'
+nets on wire-load estimates, the likely cause, which was not traced further.
 IR stays open under its ``tool:`` row.
 
 Run 24's own layout had had a drc run of its own too (``--only drc``, 72
@@ -112,7 +116,7 @@ Run 28
 
 ``make top-eco`` now runs a second round on the first round's final stage
 (copied over ``5_route.*``). On run 27's extracted wires the session read
-the four SRAM endpoints at -7.6 ps, as sign-off did, and no further
+the same four endpoints under 0 (worst -7.6 ps), as sign-off did, and no further
 endpoint under the edge margin; its repair added 18 hold buffers, and 36 nets were routed
 again. The routing session took 8 minutes of pin access and 35 minutes for
 its first pass (62 violations); its second pass still held 57 at 80% after

@@ -29,16 +29,21 @@ partitions' edges with 16 ps more hold margin, since the partition's timing
 views carry no on-chip variation of its own clock tree. Its whole sign-off
 run (runs/excerpts/ptc_top_run27_signoff.txt) passed 27 checks, drc and
 clocks among them, and failed on hold alone: -7.6 ps at FF on 4 of 17,183
-endpoints, into the data pins of one SRAM of the directory cache. IR stays
+endpoints, one data pin of an SRAM of the directory cache (-7.6 ps) and
+three scan-in pins in the egress unit (-1.9 ps at worst). IR stays
 open: the sign-off command draws each partition's whole current at one node
 at its centre, where runs 24 and 27 read VSS 6.27% and VDD 5.50% against
 2%. That item stays open as a fault of the command (`tool:` in
 `signoff/pending`), and our own check `make top-ir-spread`, which spreads
 each partition's current along its straps, stands in. Nothing is signed off
 at the top. Across both levels, flat timing meets setup everywhere and hold
-everywhere but at those four SRAM pins; the clock skew over both levels,
+everywhere but at those four endpoints; the clock skew over both levels,
 130.8 ps at SS against 100, is the largest open item: the top's registers
-are clocked some 40 ps before the partitions'. What fails is listed in
+are clocked some 40 ps before the partitions'. The threshold-voltage ECO
+(`make top-swap`, run 29) chose 155 cells to make RVT for both; its
+driver's sessions read 84.3 ps of skew at SS and +2.75 ps of hold at FF, but
+the machine holding the build folder was shut down before its final stage and
+sign-off ended, so none of it is signed off (runs/20_top_swap.rst). What fails is listed in
 `signoff/pending` with its figure. Figures name the run or commit that made
 them; runs/ has the table and the records.
 
@@ -66,7 +71,7 @@ them; runs/ has the table and the records.
 | Top routing | no violation | 0 router violations (run 24: after 8 passes; the ECO of run 27: after 5) | runs 24 and 27 |
 | Top sign-off | SIGNOFF PASS | FAIL: 27 checks passed, drc among them; hold -7.6 ps at FF on 4 endpoints; IR open as a fault of the command | run 27, runs/excerpts/ptc_top_run27_signoff.txt |
 | Flat setup across both levels | 0 or better | met at SS and FF: +9.3 ps inside the partitions, +41.9 ps inside the top, +324.1 ps between levels at SS | `make flat-timing`, runs 26 and 27 |
-| Flat hold across both levels | 0 or better | SS: met (+4.0 ps); FF: -7.6 ps inside the top (4 endpoints, one SRAM's data pins), +2.2 ps between levels, +5.2 ps inside the partitions | `make flat-timing`, runs 26 and 27 |
+| Flat hold across both levels | 0 or better | SS: met (+4.0 ps); FF: -7.6 ps inside the top (4 endpoints: one SRAM data pin, three scan-in pins), +2.2 ps between levels, +5.2 ps inside the partitions | `make flat-timing`, runs 26 and 27 |
 | Clock insertion, both levels | at most 600 ps | 554.7 ps at SS (an SRAM of u_host0), partition clock pins 214.8 to 224.7 ps | `make clock-report`, runs 26 and 27 |
 | Clock skew over both levels | at most 100 ps | 130.8 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 26 and 27 |
 | Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 25 and 27 |
@@ -119,12 +124,13 @@ is the project's sign-off.
 | `make bench` | Design and bench checks at both levels |
 | `make model` | The two Murphi models of the protocol (outside CI, about 7 minutes) |
 | `make host-final`, `make top-final` | Each level through the clock tree and routing to GDS, one stage at a time (`host-cts`, `host-grt`, `host-route` and the same for the top) |
-| `make host-eco`, `make top-eco` | Timing ECO on each level's routed database: repair on its extracted wires, the changed nets routed again, and the final stage rerun; at the top also clock gates sized for slew and extra hold margin across the partitions' edges, in two rounds (run 27 is the first round; the second, run 28, was stopped in its routing) |
+| `make host-eco`, `make top-eco` | Timing ECO on each level's routed database: repair on its extracted wires, the changed nets routed again, and the final stage rerun; at the top also clock gates sized for slew and extra hold margin across the partitions' edges, in one round, as run 27 was made (a second round, run 28, was stopped in its routing) |
+| `make top-swap` | Threshold-voltage ECO on the top's routed database after `make top-eco`: LVT cells made RVT in place, chosen in flat timing sessions of both levels for the clock skew over both levels and the last hold misses, then the final stage and GDS again, with no routing (runs/20_top_swap.rst) |
 | `make top-route TOP_ROUTE_PASSES=1` | The top's detailed routing cut after two passes, as in run 18, for a first look at a layout the router does not finish in time |
 | `make scan-sim` | Shift simulation through every chain of the final netlists of both levels |
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and pin lists in `build/handoff` |
-| `make signoff` | Every level from a clean build to GDS, `signoff run` at both levels and the own checks (outside CI, hours) |
+| `make signoff` | Every level from a clean build to GDS through its ECO stages (`host-eco`, `top-eco`, `top-swap`), `signoff run` at both levels and the own checks (outside CI; some seven hours in a row on this machine, from the stage times in runs/) |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
 (`bash .ci/run`) took 42 minutes on 2 cores of a loaded machine from a clean
