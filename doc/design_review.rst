@@ -116,7 +116,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        other, but skew over both levels is 130.8 ps at SS and 101.7 ps at
        FF (open): the tree step balanced the top's branches on placement
        estimates, and routed they arrive some 40 ps before the partitions'
-       registers (runs/19_top_eco.rst)
+       registers (runs/19_top_eco.rst). The threshold-voltage ECO
+       (``make top-swap``, run 29) slowed 82 of the top's clock buffers
+       for it; its own sessions read 84.3 ps at SS and 91.2 ps at FF, not
+       yet confirmed by the clock report on sign-off's parasitics
+       (runs/20_top_swap.rst)
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
