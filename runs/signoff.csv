@@ -26,11 +26,11 @@ ptc_top,core_area_um2,112093
 ptc_top,die_area_um2,113574
 ptc_top,excepted_endpoints,8
 ptc_top,exceptions,4
-ptc_top,hold_slack_ns,-0.007557
+ptc_top,hold_slack_ns,0.003073
 ptc_top,max_delays_ns,1.176
 ptc_top,period_ns,1.176
-ptc_top,power_mw,182.067
-ptc_top,setup_slack_ns,0.041873
+ptc_top,power_mw,181.973
+ptc_top,setup_slack_ns,0.03028
 ptc_top,synth_cells,26728
 ptc_top,timed_endpoints,34862
 ptc_top,wire_length_um,377839
