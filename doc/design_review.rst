@@ -114,13 +114,14 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - Clock arrival report at both corners (``make clock-report``, runs 26
        and 27): the four partition clock pins lie within 9.5 ps of each
        other, but skew over both levels is 130.8 ps at SS and 101.7 ps at
-       FF (open): the tree step balanced the top's branches on placement
+       FF on run 27: the tree step balanced the top's branches on placement
        estimates, and routed they arrive some 40 ps before the partitions'
        registers (runs/19_top_eco.rst). The threshold-voltage ECO
-       (``make top-swap``, run 29) slowed 82 of the top's clock buffers
-       for it; its own sessions read 84.3 ps at SS and 91.2 ps at FF, not
-       yet confirmed by the clock report on sign-off's parasitics
-       (runs/20_top_swap.rst)
+       (``make top-swap``, runs 29 and 31) made 82 of the top's clock
+       buffers RVT for it: on run 31 the clock report on sign-off's
+       parasitics reads 84.3 ps at SS and 91.2 ps at FF (met), and the
+       top's registers arrive at 470.4 ps on average at SS against the
+       partitions' 459.9 ps (runs/20_top_swap.rst, runs/21_rebuild.rst)
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale

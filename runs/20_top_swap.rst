@@ -135,17 +135,25 @@ sessions on one path was not traced.
 The final stage of the 155-swap database and its whole sign-off run were
 still running when the machine that held the build folder was shut down;
 both results were lost with it, and nothing of run 29 after the driver's
-rounds and the apply was read. Run 27 stays the top of record, and its
-misses stand in ``signoff/pending``. The driver's summary and its list of
-swaps were kept (``runs/excerpts/ptc_top_run29_swap.txt`` and
+rounds and the apply was read there. The driver's summary and its list of
+swaps had been kept (``runs/excerpts/ptc_top_run29_swap.txt`` and
 ``runs/excerpts/ptc_top_run29_swaps.txt``).
 
-What is not yet known
----------------------
+Run 31 rebuilt run 29 from committed files on a new machine, and the
+driver made the same five rounds and the same 155 swaps, line for line
+(runs/21_rebuild.rst). Its sign-off answers what run 29 left open: hold
++3.1 ps at FF and setup +30.3 ps, every port register within 27.7 ps of
+the mean, register clock slew at most 51.6 ps at TT, drc and lvs clean,
+SIGNOFF OPEN with IR alone open; and the project's clock report on
+sign-off's parasitics reads the skew over both levels as the driver did,
+84.3 ps at SS and 91.2 ps at FF. The flow's own final report read -2.7 ps of
+hold at FF from ``ahb_hwdata[0]`` into ``counter[2][0]``; runs/21_rebuild.rst
+gives the likely cause.
 
-- whether sign-off, with its own extraction for each corner, reads the
-  hold at FF and the clock slew at TT as the driver's sessions did;
-- whether the skew over both levels, 84.3 ps at SS and 91.2 ps at FF in the
-  driver's sessions, holds in the project's clock report on sign-off's
-  parasitics;
-- the typical corner, which the driver does not probe.
+What was not probed
+-------------------
+
+The driver times the flow's parasitics, one extraction for both corners,
+and does not probe the typical corner; sign-off timed all three corners on
+its own extraction of run 31 and passed. The HB2xp67 option was not needed and is untested beyond its fit
+check.

@@ -323,7 +323,7 @@ have a typical view only. DRC is the router's own count.
    * - 29
      - ptc_top
      - run 27 through the threshold-voltage ECO (make top-swap)
-     - 155 cells swapped in the routed database; final stage and sign-off lost with the machine
+     - 155 cells swapped in the routed database; final stage and sign-off lost with the machine (run 31 is its rebuild)
      - +9.3 (driver, flat, SS, inside the partitions)
      - 0
      - +2.75 (driver, flat and top alone, FF)
@@ -331,6 +331,28 @@ have a typical view only. DRC is the router's own count.
      - no routing
      - 155 cells from LVT to RVT
      -
+   * - 30
+     - ptc_host
+     - commit 092423b, run 26 rebuilt on a new machine
+     - final after ECO, signed off (SIGNOFF PASS)
+     - +7.7 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     -
+     - 0 after 7 passes, as run 26
+     - 41,133
+     - 9,979 with SRAMs (59%)
+   * - 31
+     - ptc_top
+     - commit 092423b, runs 24, 27 and 29 rebuilt
+     - final after the threshold-voltage ECO; sign-off OPEN (IR, a fault of the command)
+     - +30.3 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     -
+     - 0 after 5 passes of the ECO's routing, as run 27
+     - 35,933 (155 made RVT)
+     - 5,525 of the top's own cells
 
 Records
 -------
@@ -351,3 +373,4 @@ Records
    18_top_run24
    19_top_eco
    20_top_swap
+   21_rebuild

@@ -8,42 +8,42 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 27, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 31, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Status
 
 First full pass. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL
-freeze). The partition `ptc_host` of record is run 26: run 21's routed
-database after the timing ECO stage (`make host-eco`), which repaired setup
-by sizing, added 91 hold buffers and the missing port buffer on
-`scan_out[4]`, and routed the clock via of run 21's one DRC marker again
-under a cut keep-out (runs/17_host_eco.rst). Its whole sign-off run gives
-SIGNOFF PASS with 27 checks passed (runs/excerpts/ptc_host_run26_signoff.txt):
-setup +7.7 ps, hold +5.9 ps, DRC and LVS clean.
+freeze). Both levels of record were rebuilt from the committed files of
+commit 092423b on a new machine, and every figure compared came out as in
+the earlier runs (runs/21_rebuild.rst).
 
-The top `ptc_top` of record is run 27: run 24, the first top built on views
-of the routed partition (runs/18_top_run24.rst), through one round of the
-top's timing ECO (runs/19_top_eco.rst). The ECO sized up 22 clock gates for
-clock slew, added 912 hold buffers, and repaired the paths across the
-partitions' edges with 16 ps more hold margin, since the partition's timing
-views carry no on-chip variation of its own clock tree. Its whole sign-off
-run (runs/excerpts/ptc_top_run27_signoff.txt) passed 27 checks, drc and
-clocks among them, and failed on hold alone: -7.6 ps at FF on 4 of 17,183
-endpoints, one data pin of an SRAM of the directory cache (-7.6 ps) and
-three scan-in pins in the egress unit (-1.9 ps at worst). IR stays
-open: the sign-off command draws each partition's whole current at one node
-at its centre, where runs 24 and 27 read VSS 6.27% and VDD 5.50% against
+The partition `ptc_host` of record is run 30, the rebuild of run 26: the
+routed database after the timing ECO stage (`make host-eco`), which repaired
+setup by sizing, added 91 hold buffers and the missing port buffer on
+`scan_out[4]`, and routed one clock via again under a cut keep-out
+(runs/17_host_eco.rst). Its whole sign-off run gives SIGNOFF PASS with 27
+checks passed (runs/excerpts/ptc_host_run30_signoff.txt): setup +7.7 ps,
+hold +5.9 ps, DRC and LVS clean.
+
+The top `ptc_top` of record is run 31, the rebuild of run 29: the first top
+built on views of the routed partition (run 24, runs/18_top_run24.rst),
+through one round of the top's timing ECO (run 27, runs/19_top_eco.rst) and
+the threshold-voltage ECO (`make top-swap`, runs/20_top_swap.rst), which
+made 155 of the top's cells RVT in the routed database, with no routing:
+82 clock buffers, so that the top's registers are clocked with the
+partitions' (skew over both levels 84.3 ps at SS, was 130.8 ps), and 73
+cells on the last hold paths. Its whole sign-off run
+(runs/excerpts/ptc_top_run31_signoff.txt) gives SIGNOFF OPEN: 28 checks
+pass, slack, clocks, drc and lvs among them (setup +30.3 ps, hold +3.1 ps),
+and IR is open. The sign-off command draws each partition's whole current at
+one node at its centre, where the top reads VSS 6.27% and VDD 5.50% against
 2%. That item stays open as a fault of the command (`tool:` in
 `signoff/pending`), and our own check `make top-ir-spread`, which spreads
-each partition's current along its straps, stands in. Nothing is signed off
-at the top. Across both levels, flat timing meets setup everywhere and hold
-everywhere but at those four endpoints; the clock skew over both levels,
-130.8 ps at SS against 100, is the largest open item: the top's registers
-are clocked some 40 ps before the partitions'. The threshold-voltage ECO
-(`make top-swap`, run 29) chose 155 cells to make RVT for both; its
-driver's sessions read 84.3 ps of skew at SS and +2.75 ps of hold at FF, but
-the machine holding the build folder was shut down before its final stage and
-sign-off ended, so none of it is signed off (runs/20_top_swap.rst). What fails is listed in
+each partition's current along its straps, stands in (VDD 0.96%, VSS
+1.30%). Nothing is signed off at the top until that item closes. Across both
+levels, flat timing meets setup and hold in both modes at both corners, and
+the clock report meets insertion and skew; the IR sum over both levels
+meets 3% only with the own check's figure for the top. What fails is listed in
 `signoff/pending` with its figure. Figures name the run or commit that made
 them; runs/ has the table and the records.
 
@@ -58,27 +58,27 @@ them; runs/ has the table and the records.
 | Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 26 (RTL of commit 53cb798) |
 | Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 26 |
 | No control output unknown after reset | none | none | `make four-state`, in CI |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim` on the final netlists of runs 26 and 27 |
-| Partition setup and hold, routed, extracted | 0 or better | setup +7.7 ps at SS, hold +5.9 ps | partition sign-off, run 26 |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps at FF, 39.8 ps at SS; mean arrival 291.6 ps at SS, clock slew 44.7 ps | partition sign-off, run 26 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim` on the final netlists of runs 30 and 31 (runs 26 and 27 gave the same) |
+| Partition setup and hold, routed, extracted | 0 or better | setup +7.7 ps at SS, hold +5.9 ps | partition sign-off, runs 26 and 30 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps at FF, 39.8 ps at SS; mean arrival 291.6 ps at SS, clock slew 44.7 ps | partition sign-off, runs 26 and 30 |
 | Partition slew | at most 320 ps | no pin over | partition sign-off, run 26 |
 | Partition IR drop | 1% per rail (the partition's share) | 0.61% on each rail, fed at the top's M7 crossings | partition sign-off, run 25 (run 26: ir PASS) |
-| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | run 26, runs/excerpts/ptc_host_run26_signoff.txt |
+| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | runs 26 and 30, runs/excerpts/ptc_host_run30_signoff.txt |
 | Partition hold buffers | under 10% of cell area | 8.42% (6,608 buffers) | `make area-vt`, run 25 |
 | SLVT share | at most 32% of cells | 13.1% (partition) | `make area-vt`, run 25 |
 | Partition utilization | 54% | 58.7% with the clock tree and hold buffers, 54.8% without | `make area-vt`, run 25 |
 | Partition cells, placed | about 24,000 | 41,133 routed | run 26 (`MISS_ENTRIES` 8) |
-| Top routing | no violation | 0 router violations (run 24: after 8 passes; the ECO of run 27: after 5) | runs 24 and 27 |
-| Top sign-off | SIGNOFF PASS | FAIL: 27 checks passed, drc among them; hold -7.6 ps at FF on 4 endpoints; IR open as a fault of the command | run 27, runs/excerpts/ptc_top_run27_signoff.txt |
-| Flat setup across both levels | 0 or better | met at SS and FF: +9.3 ps inside the partitions, +41.9 ps inside the top, +324.1 ps between levels at SS | `make flat-timing`, runs 26 and 27 |
-| Flat hold across both levels | 0 or better | SS: met (+4.0 ps); FF: -7.6 ps inside the top (4 endpoints: one SRAM data pin, three scan-in pins), +2.2 ps between levels, +5.2 ps inside the partitions | `make flat-timing`, runs 26 and 27 |
-| Clock insertion, both levels | at most 600 ps | 554.7 ps at SS (an SRAM of u_host0), partition clock pins 214.8 to 224.7 ps | `make clock-report`, runs 26 and 27 |
-| Clock skew over both levels | at most 100 ps | 130.8 ps at SS, 101.7 ps at FF; partition clock pins within 9.5 ps | `make clock-report`, runs 26 and 27 |
-| Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 25 and 27 |
-| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 25 and 27 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 27 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 26 and 27 |
-| Top cells of its own | about 14,000 | 35,933 routed, with 6,404 hold buffers | `make area-vt`, run 27 |
+| Top routing | no violation | 0 router violations (after 8 passes; the ECO's routing after 5); the threshold-voltage ECO routes nothing | runs 24 and 27, again in run 31 |
+| Top sign-off | SIGNOFF PASS | OPEN: 28 checks passed, slack, clocks, drc and lvs among them (setup +30.3 ps, hold +3.1 ps at FF, clock slew 51.6 ps at TT, port registers within 27.7 ps); IR open as a fault of the command | run 31, runs/excerpts/ptc_top_run31_signoff.txt |
+| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +9.3 ps inside the partitions, +30.3 ps inside the top, +336.6 ps between levels at SS | `make flat-timing`, runs 30 and 31 |
+| Flat hold across both levels | 0 or better | met in both modes: SS +13.7 ps; FF +2.8 ps between levels, +3.1 ps inside the top, +5.2 ps inside the partitions | `make flat-timing`, runs 30 and 31 |
+| Clock insertion, both levels | at most 600 ps | 554.5 ps at SS (an SRAM of u_host0) | `make clock-report`, runs 30 and 31 |
+| Clock skew over both levels | at most 100 ps | 84.3 ps at SS, 91.2 ps at FF (run 27: 130.8 and 101.7 ps); partition clock pins within 9.5 ps | `make clock-report`, runs 30 and 31 |
+| Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 30 and 31 |
+| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 30 and 31 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 31 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 30 and 31 |
+| Top cells of its own | about 14,000 | 35,933 routed, with 6,404 hold buffers | `make area-vt`, run 31 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
@@ -107,6 +107,15 @@ its estimate.
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
+- The top's hold margin is thin: +3.1 ps at FF in sign-off, +2.8 ps in flat
+  timing across the partitions' edges. The flow's own final report on the
+  swapped database reads -2.7 ps at FF on an AHB-Lite input path, since the
+  SDC that the flow writes keeps the port reference register chosen before
+  the swaps; sign-off reads the constraints afresh and passes it.
+- The top's build keys on the partition's database, so `make signoff` builds
+  the top only after the partition's ECO; runs 24 and 31 were built on the
+  views of the partition before its ECO, beside it, with two of the top's
+  keys refreshed by hand (runs/21_rebuild.rst).
 - The partition's abstract, as OpenROAD writes it, covers every pin with an
   obstruction; the top's build cuts them open by script
   (`flow/scripts/host_lef_cutouts.py`), so the hand-off LEF is that cut copy.
@@ -130,7 +139,7 @@ is the project's sign-off.
 | `make scan-sim` | Shift simulation through every chain of the final netlists of both levels |
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and pin lists in `build/handoff` |
-| `make signoff` | Every level from a clean build to GDS through its ECO stages (`host-eco`, `top-eco`, `top-swap`), `signoff run` at both levels and the own checks (outside CI; some seven hours in a row on this machine, from the stage times in runs/) |
+| `make signoff` | Every level from a clean build to GDS through its ECO stages (`host-eco`, `top-eco`, `top-swap`), `signoff run` at both levels and the own checks (outside CI; about four hours in a row on this machine, from the stage times in runs/21_rebuild.rst) |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
 (`bash .ci/run`) took 42 minutes on 2 cores of a loaded machine from a clean
