@@ -25,8 +25,14 @@ foreach entry $::host_sram_clocks {
       set best_distance $distance
     }
   }
-  set leaf [[$best getNet] getFirstOutput]
-  set leaf_buffer [$leaf getInst]
+  # The flop's driver may be a repeater that repair_clock_nets put below a
+  # leaf (wire*); the SRAM's buffer then goes above the leaf buffer itself.
+  # Hung below such a repeater, way 0's two SRAMs were clocked one stage late,
+  # 75 ps after the mean register arrival at SS (run 34).
+  set leaf_buffer [[[$best getNet] getFirstOutput] getInst]
+  while {[string match wire* [$leaf_buffer getName]]} {
+    set leaf_buffer [[[[$leaf_buffer findITerm A] getNet] getFirstOutput] getInst]
+  }
   set branch [[$leaf_buffer findITerm A] getNet]
 
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
