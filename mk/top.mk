@@ -49,7 +49,8 @@ TOP_ABSTRACT_INPUTS := $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).odb \
 $(eval $(call top_stamp,abstract,$(TOP_ABSTRACT_INPUTS)))
 
 TOP_HOST_CORNERS := slow fast typical
-# latency.txt gathers the partition's insertion at each corner, or says that the
+# latency.txt gathers the partition's insertion at each corner and its sinks'
+# earliest and latest against it, or says that the
 # source has no tree, so that the top's clock tree stage can key on it: a
 # wildcard of the corner files would be read before they are written.
 TOP_HOST_VIEWS := $(TOP_VIEWS)/ptc_host.lef $(foreach corner,$(TOP_HOST_CORNERS),$(TOP_VIEWS)/ptc_host_$(corner).lib) \
@@ -60,7 +61,7 @@ host_libs_typical := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
 $(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
 	mkdir -p $(TOP_VIEWS)
-	rm -f $(TOP_VIEWS)/ptc_host_*.latency
+	rm -f $(TOP_VIEWS)/ptc_host_*.latency $(TOP_VIEWS)/ptc_host_*.sinks
 	grep -v '^set_driving_cell' $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc > $(TOP_VIEWS)/ptc_host.sdc
 	$(foreach corner,$(TOP_HOST_CORNERS),\
 	  HOST_CORNER=$(corner) HOST_WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
@@ -75,7 +76,8 @@ $(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
 	$(PYTHON_EXE) flow/scripts/host_lef_cutouts.py $(TOP_VIEWS)/ptc_host.raw.lef $(TOP_VIEWS)/ptc_host.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 	{ $(foreach corner,$(TOP_HOST_CORNERS),\
-	  echo "$(corner) $$(cat $(TOP_VIEWS)/ptc_host_$(corner).latency 2>/dev/null || echo none)";) } \
+	  echo "$(corner) $$(cat $(TOP_VIEWS)/ptc_host_$(corner).latency 2>/dev/null || echo none)" \
+	    "$$(cat $(TOP_VIEWS)/ptc_host_$(corner).sinks 2>/dev/null)";) } \
 	  > $(TOP_VIEWS)/latency.txt
 
 top-abstract: $(TOP_HOST_VIEWS)

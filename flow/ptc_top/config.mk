@@ -143,12 +143,6 @@ export ECO_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 # Sign-off's 60 ps at the typical corner read 0.75 of the slow corner's slew
 # on run 24 (66.9 ps against 89.0 ps on the same pin)
 export ECO_CLOCK_SLEW_SLOW = 72
-# The partitions' sinks against the target (their clock pins' mean arrival
-# plus the views' insertion), earliest and latest, from the clock report of
-# runs 24 and 25: 434.1 to 516.8 ps at SS and 282.4 to 356.2 ps at FF, against
-# targets of 444.7 and 295.2 ps read on run 24 by this script
-export ECO_HOST_SINKS_SLOW = -10.6 72.1
-export ECO_HOST_SINKS_FAST = -12.8 61.0
 # Skew over both levels aimed at (limit 100)
 export ECO_CLOCK_SKEW = 90
 # Flat timing read hold across the partitions' edges 15.5 to 17.3 ps worse

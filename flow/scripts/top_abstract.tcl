@@ -31,8 +31,26 @@ set_clock_latency -source 0 [all_clocks]
 if {$::env(HOST_CLOCK_BUILT)} {
   source /opt/signoff/sdc.tcl
   set insertion [open $::env(HOST_VIEWS)/ptc_host_$::env(HOST_CORNER).latency w]
-  puts $insertion [format %.1f [mean_clock_arrival clk]]
+  set mean [mean_clock_arrival clk]
+  puts $insertion [format %.1f $mean]
   close $insertion
+
+  # Earliest and latest sink against that mean, registers and SRAMs alike,
+  # for the top's clock ECO
+  set early {}
+  set late {}
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    set min [get_property $pin arrival_min_rise]
+    set max [get_property $pin arrival_max_rise]
+    if {[string is double -strict $min] && [string is double -strict $max] && abs($max) < 1e6} {
+      lappend early $min
+      lappend late $max
+    }
+  }
+  set sinks [open $::env(HOST_VIEWS)/ptc_host_$::env(HOST_CORNER).sinks w]
+  puts $sinks [format "%.1f %.1f" [expr {[tcl::mathfunc::min {*}$early] - $mean}] \
+    [expr {[tcl::mathfunc::max {*}$late] - $mean}]]
+  close $sinks
 }
 
 write_timing_model -library_name ptc_host_$::env(HOST_CORNER) \

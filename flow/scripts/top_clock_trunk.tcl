@@ -12,7 +12,12 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 
-set_wire_rc -clock -layer M5
+# Clock wires as the routed top extracts them
+# With M5's values (19.3 ohm and 0.172 fF a um) the tree step read the east
+# strip's branches 100 ps later at the slow corner than the extracted wires
+# gave once routed, and the balanced branches came apart by as much (run 33).
+# The trunk, feed and run nets of run 33 extract at 21.6 ohm and 0.126 fF a um.
+set_wire_rc -clock -resistance 0.0216 -capacitance 0.126
 
 # A trunk buffer at a place in um, driving a new net
 # A net never takes the name of an instance (clk_X drives clknet_X), since

@@ -32,6 +32,65 @@ proc branch_of {net} {
   return $root
 }
 
+# SRAM buffers onto the register tree
+# Fed from the distribution, the binding SRAM's buffer needed 330 ps of delay
+# cells at the slow corner and got 165 ps at the fast one, and routed it was
+# 100 ps later than its registers (run 33). Each SRAM buffer now hangs on the
+# net above the leaf of the nearest free-running register, so that it is
+# clocked with that register. It then takes the delay of that register's
+# branch, so the padding below leaves SRAMs out.
+proc leaf_above {driver} {
+  while {[string match wire* [$driver getName]]} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+set register_leaves {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set output [[$clock getNet] getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  set above $driver
+  while {[string match wire* [$above getName]]} {
+    set above [[[[$above findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match *_flops [$above getName]]} {
+    continue
+  }
+  lappend register_leaves [list {*}[$inst getLocation] $driver]
+}
+foreach inst [$block getInsts] {
+  if {![string match clk_sram_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf $register_leaves {
+    lassign $leaf leaf_x leaf_y driver
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 974 "no free-running register for [$inst getName]"
+  }
+  set above [leaf_above $best]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $above
+  utl::info FLW 975 [format "%s from %s, %.1f um from its nearest register" [$inst getName] \
+    [$above getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
 # SRAMs and the buffers that clock them, each a branch of its own
 set srams {}
 foreach inst [$block getInsts] {
@@ -94,12 +153,16 @@ proc branch_arrivals {srams} {
 }
 
 # Buffers in front of a pin, stacked next to it
+# LVT, like the tree's buffers and the partition's, so that a padded branch
+# keeps its place at both corners. RVT cells gave the west strip's branches
+# 171 ps at the slow corner for 86 ps at the fast one, which left them 44 ps
+# early there.
 proc delay_pin {inst pin count} {
   set buffer [[ord::get_db_block] findInst $inst]
   lassign [[$buffer findITerm $pin] getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $inst/$pin] \
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins [get_pins $inst/$pin] \
       -location $location -buffer_name clk_delay -net_name clknet_delay
   }
 }
@@ -211,7 +274,7 @@ proc median {values} {
 set added 0
 set steps {}
 for {set round 0} {$round < 4} {incr round} {
-  set before [branch_arrivals $srams]
+  set before [branch_arrivals {}]
   set padded {}
   dict for {branch times} $before {
     if {[dict exists $steps $branch]} {
@@ -232,7 +295,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   estimate_parasitics -placement
-  set after [branch_arrivals $srams]
+  set after [branch_arrivals {}]
   foreach corner {slow fast} {
     set rises {}
     dict for {branch count} $padded {

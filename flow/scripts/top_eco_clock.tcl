@@ -127,10 +127,13 @@ proc eco_delay_pin {inst pin count} {
 
 # The window that the top's registers must keep at each corner so that the
 # skew over both levels stays within ECO_CLOCK_SKEW ps: partition sinks reach
-# from ECO_HOST_SINKS_<CORNER> (earliest and latest, against the target) and
-# every top sink must lie within the skew of both ends.
+# from their earliest to their latest, against the target, and
+# every top sink must lie within the skew of both ends. The partition's views
+# record its sinks' spread (ptc_host_<corner>.sinks).
 proc eco_window {corner} {
-  lassign $::env(ECO_HOST_SINKS_[string toupper $corner]) early late
+  set channel [open $::env(HOST_VIEWS)/ptc_host_$corner.sinks]
+  lassign [read $channel] early late
+  close $channel
   set skew $::env(ECO_CLOCK_SKEW)
   list [expr {$::eco_target($corner) + $late - $skew}] [expr {$::eco_target($corner) + $early + $skew}]
 }

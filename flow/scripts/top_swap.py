@@ -234,6 +234,7 @@ def main():
 
     final_ok = False
     fit = None
+    measured = []     # (worst hold over both corners, swap count, round, swaps of that round)
     for number in range(args.rounds + 1):
         round_dir = os.path.join(args.out, f"round{number}")
         os.makedirs(round_dir, exist_ok=True)
@@ -283,6 +284,8 @@ def main():
                   and s["slew"] > args.clock_slew_slow]
         drv = data["SS"]["drv"] | data["FF"]["drv"]
 
+        worst_holds = [p["slack"] for c in CORNERS for p in data[c]["hold"]]
+        measured.append((min(worst_holds, default=1e9), len(swaps), number, dict(swaps)))
         say(f"round {number}: {len(swaps)} cells swapped")
         for corner in CORNERS:
             floor, ceil, skew, low, high, holds, setups = state[corner]
@@ -412,6 +415,14 @@ def main():
         if not changed:
             say("  nothing more to change")
             break
+
+    # Goals not met: the swaps of the round with the best hold are applied,
+    # none if that is round 0. In run 33 the last round's swaps took hold at
+    # FF from -9.5 to -22.0 ps.
+    if not final_ok:
+        hold, count, number, chosen = max(measured, key=lambda m: (m[0], -m[1]))
+        swaps = chosen
+        say(f"applied: the swaps of round {number}, whose worst hold was {hold} ps")
 
     write_swaps(os.path.join(args.out, "swaps.txt"))
     with open(os.path.join(args.out, "swaps_why.txt"), "w") as stream:
