@@ -50,7 +50,8 @@ host_grt_inputs   := $(host_stamps)/cts.key $(call host_part,grt) flow/scripts/h
 host_route_inputs := $(host_stamps)/grt.key $(call host_part,route)
 host_final_inputs := $(host_stamps)/route.key $(call host_part,final) flow/scripts/host_final.tcl
 host_eco_inputs   := $(host_stamps)/final.key $(call host_part,eco) flow/scripts/eco_timing.tcl \
-                     flow/scripts/eco_route.tcl flow/scripts/eco_constraints.tcl mk/eco.mk
+                     flow/scripts/eco_route.tcl flow/scripts/eco_constraints.tcl mk/eco.mk \
+                     flow/scripts/host_sram_edge_vias.tcl
 
 # A key holds the hashes of a stage's inputs and is rewritten only when they change
 define host_key
@@ -115,9 +116,11 @@ $(host_stamps)/final.done: $(host_stamps)/final.key $(call host_missing,6_final.
 	touch $@
 
 # Timing ECO on the routed database: the final stage's fill step is replaced by
-# repair on the final SPEF, and the final views are written again
+# repair on the final SPEF, the supply vias at the SRAMs' pin edges are removed
+# (host_sram_edge_vias.tcl), and the final views are written again
 $(host_stamps)/eco.done: $(host_stamps)/eco.key | $(host_stamps)/final.done
 	$(call eco_run,$(host_results),$(host_orfs))
+	$(host_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/host_sram_edge_vias.tcl RUN_LOG_NAME_STEM=6_edge_vias
 	$(host_orfs) do-6_report do-gds
 	touch $@
 
