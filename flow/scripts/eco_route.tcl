@@ -94,6 +94,38 @@ if {$failed} {
 if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
+
+# Violations left after the router's last pass
+# Run 36's ECO ended with four M6 shorts against u_host0's obstruction, and
+# the stage went on. The cells on the violating nets are named for the next
+# try, whose session routes their nets again from scratch.
+set channel [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set report [read $channel]
+close $channel
+set violations [regexp -all {violation type:} $report]
+if {$violations > 0} {
+  set names {}
+  foreach {match net} [regexp -all -inline {net:(\S+)} $report] {
+    set found [$block findNet $net]
+    if {$found eq "NULL"} {
+      set found [$block findNet [string map {"\\" ""} $net]]
+    }
+    if {$found eq "NULL"} {
+      continue
+    }
+    foreach iterm [$found getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {[llength $names] > 0} {
+    set channel [open $pins_file w]
+    puts $channel [join [lsort -unique $names] "\n"]
+    close $channel
+  }
+  error "ECO routing left $violations violations (reports/6_eco_drc.rpt)"
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }

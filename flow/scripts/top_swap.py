@@ -285,7 +285,6 @@ def main():
         drv = data["SS"]["drv"] | data["FF"]["drv"]
 
         worst_holds = [p["slack"] for c in CORNERS for p in data[c]["hold"]]
-        measured.append((min(worst_holds, default=1e9), len(swaps), number, dict(swaps)))
         say(f"round {number}: {len(swaps)} cells swapped")
         for corner in CORNERS:
             floor, ceil, skew, low, high, holds, setups = state[corner]
@@ -318,6 +317,7 @@ def main():
             unmet.append(f"{len(slewed)} clock pins over {args.clock_slew_slow} ps of slew")
         if drv & set(swaps):
             unmet.append(f"{len(drv & set(swaps))} swapped cells over a slew or capacitance limit")
+        measured.append((min(worst_holds, default=1e9), len(swaps), number, dict(swaps), list(unmet)))
         if skew_ok and guards_ok:
             final_ok = True
             break
@@ -420,7 +420,7 @@ def main():
     # none if that is round 0. In run 33 the last round's swaps took hold at
     # FF from -9.5 to -22.0 ps.
     if not final_ok:
-        hold, count, number, chosen = max(measured, key=lambda m: (m[0], -m[1]))
+        hold, count, number, chosen, unmet = max(measured, key=lambda m: (m[0], -m[1]))
         swaps = chosen
         say(f"applied: the swaps of round {number}, whose worst hold was {hold} ps")
 
