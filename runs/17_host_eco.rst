@@ -95,7 +95,7 @@ The same scan of run 26's GDS finds no pair under 23 nm.
 
 .. image:: ../doc/images/ptc_host_routed.png
    :width: 600
-   :alt: ptc_host of run 26, routed, with its eight SRAMs in one row along the north edge
+   :alt: ptc_host of run 35, routed, on the frozen outline, with its eight SRAMs in one row; the picture is written again for each run of record
 
 ``signoff run signoff/ptc_host.toml -j 6 --record`` on run 26 gives SIGNOFF
 PASS with 27 checks passed (``runs/excerpts/ptc_host_run26_signoff.txt``):

@@ -387,6 +387,28 @@ have a typical view only. DRC is the router's own count.
      - 0 after 8 passes; the ECO's routing on its second try
      - 40,434
      - 5,674
+   * - 35
+     - ptc_host
+     - commit 2ab807c, from its clock tree on, outline 342.738 x 54.54 um
+     - final after the timing ECO and the SRAM-edge step; SIGNOFF PASS
+     - +7.4 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - none
+     - 0 after 8 passes; the ECO's routing after 6
+     - 40,507
+     - 5,678
+   * - 36
+     - ptc_top
+     - commit 2ab807c on run 35's views, outline 440.424 x 293.76 um
+     - final after the threshold-voltage ECO (round 1 of 11 applied); sign-off FAIL (clocks, routing; IR open)
+     - +24.1 (sign-off)
+     - 0
+     - +1.2 (sign-off, FF)
+     - none
+     - 0 after 7 passes; the ECO's routing left 4 after 64 passes on its second try
+     - 35,728 (68 made RVT)
+     - 5,522 of the top's own cells
 
 Records
 -------
@@ -409,3 +431,4 @@ Records
    20_top_swap
    21_rebuild
    22_outline
+   23_chain

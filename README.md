@@ -8,69 +8,68 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 33, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 36, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Status
 
-Closure on the frozen outlines is under way, and neither level is signed off
-on them yet. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL freeze).
-The outlines follow from 54% partition utilization of the measured areas
-(doc/plan.rst, Sizes and margins): `ptc_host` is 342.738 x 54.54 um
+Closure on the frozen outlines is under way. The partition is signed off on
+them; the top is not. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL
+freeze). The outlines follow from 54% partition utilization of the measured
+areas (doc/plan.rst, Sizes and margins): `ptc_host` is 342.738 x 54.54 um
 (18,693 um2) and `ptc_top` 440.424 x 293.76 um (129,379 um2), both inside the
-specification's die-area goals. `make signoff` now builds both levels in one
+specification's die-area goals. `make signoff` builds both levels in one
 chain in dependency order: the partition through its ECO, its views, the top
 on those views through its timing and threshold-voltage ECOs, sign-off at
 both levels and the own checks.
 
-The first chain on these outlines (runs 32 and 33, from the files of commit
-c4909c8, runs/22_outline.rst) gave SIGNOFF FAIL at both levels:
+The second chain on these outlines (runs 35 and 36, from the files of commit
+2ab807c, runs/23_chain.rst) gave:
 
-- `ptc_host` (run 32): 26 checks passed, setup +1.6 ps and hold +5.0 ps; it
-  failed clocks (port registers up to 93.4 ps from the mean clock arrival at
-  FF, against 58.8 ps, and 149 ps of clock slew on two pins) and drc (one
-  V1.S.2 marker at a clock-gate pin). Both come from the wider partition's
-  clock tree. The fix is committed and a trial from run 32's placement (run
-  34) passed 28 checks, clocks and drc among them (setup +8.4 ps, hold
-  +3.8 ps); it failed only the comparison with the figures recorded on the
-  old outline, since it did not write its own.
-- `ptc_top` (run 33, on run 32's views): 24 checks passed, setup +26.6 ps;
-  it failed slack (hold -22.0 ps at FF at the binding SRAM's inputs), clocks
-  (port registers 71.5 ps from the mean at SS), drc (two M4.S.2 markers at an
-  SRAM pin edge inside `u_host2`) and levels (the partition's FAIL), and IR
-  is open as a fault of the command (VSS 3.35%, VDD 4.77% against 2%, at the
-  one node where it draws each partition's current). The top's clock plan
-  does not fit the new partition yet: the partition pins see the clock at 257
-  to 277 ps at SS against a budget of 200 ps, insertion reaches 657.6 ps
-  against 600 ps, and the skew over both levels reads 204.8 ps at SS.
+- `ptc_host` (run 35): SIGNOFF PASS, 28 checks passed, setup +7.4 ps and
+  hold +1.5 ps, port registers within 48.6 ps of the mean clock arrival
+  (limit 58.8 ps).
+- `ptc_top` (run 36, on run 35's views): SIGNOFF FAIL. 26 checks passed, slack
+  (setup +24.1 ps, hold +1.2 ps at FF), drc, lvs and levels among them. It
+  failed clocks (the west port's registers 71.3 ps from the top's mean clock
+  arrival at SS, against 58.8 ps) and routing (four M6 shorts that the timing
+  ECO's router left at `u_host0`'s east edge), and IR is open as a fault of
+  the command (VSS 3.37%, VDD 4.80% against 2%, at the one node where it
+  draws each partition's current).
+- Own checks: flat timing is met in both modes at SS and FF, inside each
+  level and between them, and insertion is 592.9 ps against 600 ps. The
+  skew over both levels (119.5 ps at SS, 111.3 ps at FF) and between the
+  partition clock pins (33.2 ps against 20 ps) still miss, as does the IR sum
+  from the sign-off reports.
 
-Until the next chain, the last signed-off state is the one on the earlier
-outlines (315.522 x 54.54 um and 413.2 x 274.9 um): partition run 30 with
-SIGNOFF PASS and top run 31 with SIGNOFF OPEN on IR alone, whose figures the
-second table keeps. What is open is listed in `signoff/pending` and in
-runs/22_outline.rst with its figure and cause. Figures name the run or commit
+Until the top passes, the last top on the earlier outlines (run 31, OPEN on
+IR alone) is the best signed-off state of that level; the second table keeps
+its figures. What is open is listed in `signoff/pending` and in
+runs/23_chain.rst with its figure and cause. Figures name the run or commit
 that made them; runs/ has the table and the records.
 
 | Target | Specification | Frozen outlines | From |
 | --- | --- | --- | --- |
-| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, runs 32 and 34 |
-| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 33 |
-| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.7% (50.5% without them) | `make area-vt`, run 32 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 33 |
-| Partition sign-off (whole run) | SIGNOFF PASS | FAIL on clocks and drc (run 32); trial run 34 passed 28 checks and failed only the comparison with the old outline's recorded figures | runs/excerpts/ptc_host_run32_signoff.txt, ptc_host_run34_signoff.txt |
-| Partition setup and hold, sign-off | 0 or better | setup +1.6 ps, hold +5.0 ps (run 32); +8.4 and +3.8 ps (run 34) | partition sign-off |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 93.4 ps at FF, 149 ps of slew on two pins (run 32); met (run 34) | partition sign-off |
-| Top sign-off (whole run) | SIGNOFF PASS | FAIL on slack, clocks, drc and levels; IR open as a fault of the command | run 33, runs/excerpts/ptc_top_run33_signoff.txt |
-| Top setup and hold, sign-off | 0 or better | setup +26.6 ps; hold -22.0 ps at FF (98 endpoints at the binding SRAM's inputs) | run 33 |
-| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +1.2 ps inside the partitions, +26.6 ps inside the top, +318.0 ps between levels | `make flat-timing`, runs 32 and 33 |
-| Flat hold across both levels | 0 or better | inside the partitions +1.9 ps and between levels +3.1 ps at FF; inside the top -22.0 ps at FF, -19.1 ps at SS | `make flat-timing`, runs 32 and 33 |
-| Clock insertion, both levels | at most 600 ps | 657.6 ps at SS (an SRAM of u_host2), 461.3 ps at FF | `make clock-report`, runs 32 and 33 |
-| Clock skew over both levels | at most 100 ps | 204.8 ps at SS, 157.7 ps at FF; partition clock pins at 257 to 277 ps at SS (budget 200) | `make clock-report`, runs 32 and 33 |
-| Hold buffers | under 10% of cell area | partition 8.02%, top 8.65%, instance 8.14% | `make area-vt`, runs 32 and 33 |
-| SLVT share, whole instance | at most 32% of cells | 11.0% of cells | `make area-vt`, runs 32 and 33 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.41% + 4.77% = 5.18%, VSS 0.39% + 3.35% = 3.74%; with the top's drop from `make top-ir-spread` (VDD 0.96%, VSS 1.21%), VDD 1.37% and VSS 1.60% | `make ir-sum` and `make top-ir-spread`, runs 32 and 33 |
-| Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,527 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 32 |
-| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 36,199 routed, 6,585 of them hold buffers | run 33 |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim`, runs 32 and 33 |
+| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 35 |
+| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 36 |
+| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.8% (50.5% without them) | `make area-vt`, run 35 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 36 |
+| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 35, runs/excerpts/ptc_host_run35_signoff.txt |
+| Partition setup and hold, sign-off | 0 or better | setup +7.4 ps, hold +1.5 ps | run 35 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 35 |
+| Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 35 |
+| Top sign-off (whole run) | SIGNOFF PASS | FAIL on clocks and routing; IR open as a fault of the command | run 36, runs/excerpts/ptc_top_run36_signoff.txt |
+| Top setup and hold, sign-off | 0 or better | setup +24.1 ps, hold +1.2 ps at FF | run 36 |
+| Top clock, sign-off | port registers within 58.8 ps of the mean | 71.3 ps at SS, 61 of 929 over | run 36 |
+| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +6.8 ps inside the partitions, +24.1 ps inside the top, +315.1 ps between levels at SS | `make flat-timing`, runs 35 and 36 |
+| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +7.8 ps between levels, +2.9 ps inside the top | `make flat-timing`, runs 35 and 36 |
+| Clock insertion, both levels | at most 600 ps | 592.9 ps at SS (an SRAM of u_host2), 428.5 ps at FF | `make clock-report`, runs 35 and 36 |
+| Clock skew over both levels | at most 100 ps | 119.5 ps at SS, 111.3 ps at FF; partition clock pins within 33.2 ps at SS (limit 20) | `make clock-report`, runs 35 and 36 |
+| Hold buffers | under 10% of cell area | partition 7.90%, top 7.91%, instance 7.90% | `make area-vt`, runs 35 and 36 |
+| SLVT share, whole instance | at most 32% of cells | 10.93% of cells | `make area-vt`, runs 35 and 36 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.80% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 35 and 36 |
+| Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,507 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 35 |
+| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,728 routed, 5,989 of them hold buffers | run 36 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim`, runs 35 and 36 |
 
 
 ### Earlier outlines (runs 30 and 31)
@@ -135,22 +134,25 @@ its estimate.
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
-- On the frozen outlines the top misses hold by 22 ps at FF and its clock
-  plan does not fit the wider partition (run 33). The threshold-voltage ECO
-  applies its swaps even when its own goals are not met, and on run 33 its
-  911 swaps made hold worse than the timing ECO had left it.
-- Every ECO stage now reads the committed constraints afresh before the final
-  report. On run 33 that session had no parasitics and missed the top's cut
-  of `scan_en` paths, so the flow's final report read -615.8 ps on a
-  `scan_en` path that sign-off holds constant. The fix (commit 1871b12) was
-  checked on run 33's database in that session alone, not through a whole
-  final report.
+- On the frozen outlines the top's routed clock tree misses the skew over
+  both levels (119.5 ps at SS against 100) and its port-register skew (71.3
+  ps against 58.8), because the tree step balances the branches on
+  estimated wires and the timing ECO does not balance them again on the
+  extracted ones (run 36). The threshold-voltage ECO could meet the
+  port-register guard only with a hold miss, so it applied an earlier round.
+- The timing ECO's router can end with violations (four M6 shorts at
+  `u_host0`'s east edge in run 36); `eco_route.tcl` now stops on them and
+  retries with those nets, which has not been run through a routing.
+- The flow's final report times both corners in one session and reads hold
+  -2.76 ps on run 36 at the input `dev_req_valid`, where sign-off reads +1.2
+  ps at FF on the same path; setup agrees (+24.15 and +24.147 ps on the same
+  path).
 - Runs 30 and 31 on the earlier outlines were built on the partition's views
   from before its ECO, with two of the top's keys refreshed by hand
   (runs/21_rebuild.rst). `make signoff` now builds in dependency order, and
-  runs 32 and 33 were made that way; the partition's sign-off of run 32 was
-  started again by hand once the power sources had been written for the new
-  floorplan, since the chain had started it on the old ones.
+  runs 35 and 36 were made that way, with the partition's stages up to its
+  final report built beforehand by `make host-eco` from the same files
+  except the SRAM-edge step, which the chain's ECO stage then added.
 - The partition's own cell report (`6_host_cells.rpt`) misses the hold
   buffers that sit under a unit's path (5,888 of 6,242 on run 32); `make
   area-vt` counts them all.
@@ -178,7 +180,7 @@ is the project's sign-off.
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff HANDOFF_RUN=...` | GDS, cut LEF, Liberty per corner, netlists, SPEF per corner, SDC by level, mode and corner, and pin lists in `build/handoff`, with a manifest naming each file's generator and run, from the signed-off databases and without rebuilding them; `make handoff-pins` writes the committed pin orders from them first |
 | `make budget-contexts` | The partition's port budgets in its four placed contexts: worst flat slack across each interface group of each copy beside the partition's own sign-off margin, the four clock pins against the assumed latency, and the Liberty view against flat timing |
-| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 32 and 33 took 68 minutes for the partition through its ECO and 2 h 11 min for the top after it, on 12 threads, plus 29 minutes of top sign-off and 15 of own checks) |
+| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 35 and 36 took 49 minutes for the partition from its clock tree through its ECO, 14 for the ECO again, 3 for the views and the top's floorplan and 2 h 15 min for the top after it, on 12 threads, plus 26 minutes of top sign-off and 14 of own checks) |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
 (`bash .ci/run`) took 14 minutes on 12 cores from a clean checkout of commit
