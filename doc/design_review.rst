@@ -126,7 +126,12 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        clock pins lie within 18.6 ps of each other, but the runs to them
        are longer, the pins see the clock at 257 to 277 ps at SS against
        200 ps, and skew over both levels reads 204.8 ps at SS and 157.7 ps
-       at FF (runs/22_outline.rst).
+       at FF (runs/22_outline.rst). On runs 35 and 36, with the tree step's
+       wire estimate taken from run 33's extraction and the SRAMs hung on
+       the register trees, insertion is 592.9 ps and skew over both levels
+       119.5 ps at SS and 111.3 ps at FF, but routed the pins came 33.2 ps
+       apart, since the runs to ``u_host2`` and ``u_host3`` extract slower
+       than the step estimated them (runs/23_chain.rst). Still open.
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
@@ -180,7 +185,9 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        against 2%, at that node (runs 24, 27 and 31 on the earlier outline:
        6.27% and 5.50%). ``make top-ir-spread`` (each partition's current
        drawn along its straps) on runs 24 and 31: VDD 0.96%, VSS 1.30%;
-       on runs 32 and 33: VDD 0.96%, VSS 1.21%.
+       on runs 32 and 33: VDD 0.96%, VSS 1.21%. Top sign-off of run 36,
+       tried again: VSS 3.37%, VDD 4.80% at the same nodes, and
+       ``make top-ir-spread`` VDD 0.97%, VSS 1.22%.
        Open, as a fault of the command's model (signoff/pending).
    * - M1
      - Found by the message model: a hit passes a waiting header of its own
