@@ -183,9 +183,10 @@ is the project's sign-off.
 | `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 35 and 36 took 49 minutes for the partition from its clock tree through its ECO, 14 for the ECO again, 3 for the views and the top's floorplan and 2 h 15 min for the top after it, on 12 threads, plus 26 minutes of top sign-off and 14 of own checks) |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
-(`bash .ci/run`) took 14 minutes on 12 cores from a clean checkout of commit
-bab2f8c with an empty HOME (42 minutes on 2 cores of a loaded machine at
-commit 07bd784).
+(`bash .ci/run`) took 17 minutes on 12 cores from a clean checkout of commit
+13f5ab0 with an empty HOME, and 17 minutes on 3 cores at commit 2ab807c beside
+the partition's ECO (42 minutes on 2 cores of a loaded machine at commit
+07bd784).
 
 ## Layout of the repository
 
