@@ -164,16 +164,18 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # 909 nets and eight times the router's violations after its first pass, and
 # did not keep pins from losing their access points.
 TOP_ECO_HALO := 0
-TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/scripts/eco_timing.tcl \
+TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/ptc_top/eco.mk flow/scripts/eco_timing.tcl \
   flow/scripts/top_eco_clock.tcl flow/scripts/top_eco_post.tcl \
   flow/scripts/eco_route.tcl flow/scripts/eco_constraints.tcl flow/scripts/top_scan_en_paths.tcl \
   mk/eco.mk mk/top.mk
 $(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
+# The ECO's own settings (flow/ptc_top/eco.mk, which reads config.mk first)
+TOP_ECO_FLOW = $(TOP_FLOW) DESIGN_CONFIG=flow/ptc_top/eco.mk ECO_HALO=$(TOP_ECO_HALO)
 
 # One round, as run 27 was made (runs/19_top_eco.rst).
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
-	$(call eco_run,$(TOP_RESULTS),$(TOP_FLOW) ECO_HALO=$(TOP_ECO_HALO))
-	$(TOP_FLOW) do-6_report do-gds
+	$(call eco_run,$(TOP_RESULTS),$(TOP_ECO_FLOW))
+	$(TOP_ECO_FLOW) do-6_report do-gds
 	for kind in odb sdc spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_eco_final.$$kind; done
 	touch $@
 

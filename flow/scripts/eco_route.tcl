@@ -61,6 +61,39 @@ if {[info exists ::env(ECO_CUT_KEEPOUTS)]} {
   }
 }
 
+# Vias kept out of each hardened partition's outline but for a strip along
+# its edges (ECO_BLOCK_CUT_LAYERS on instances of ECO_BLOCK_CUT_MASTER, the
+# strip ECO_BLOCK_CUT_EDGE um wide), for the routing session only. The
+# partition's abstract covers each of its layers but for windows around its
+# pins, and the router put vias 0.29 to 0.39 um inside u_host0's east edge
+# whose M6 pads reached into the obstruction beside a window: run 36's four
+# M6 shorts. A pin on the edge is still reached from outside, or through a
+# via within the strip.
+if {[info exists ::env(ECO_BLOCK_CUT_LAYERS)]} {
+  set edge [ord::microns_to_dbu $::env(ECO_BLOCK_CUT_EDGE)]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_BLOCK_CUT_MASTER)} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach layer $::env(ECO_BLOCK_CUT_LAYERS) {
+      set found [[ord::get_db_tech] findLayer $layer]
+      if {$found eq "NULL" || [$found getType] ne "CUT"} {
+        error "ECO_BLOCK_CUT_LAYERS: $layer is no cut layer"
+      }
+      lappend keepouts [odb::dbObstruction_create $block $found \
+        [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
+        [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "ECO_BLOCK_CUT_MASTER: no instance of $::env(ECO_BLOCK_CUT_MASTER)"
+  }
+  utl::info FLW 976 "ECO: $count via keep-outs inside [expr {$count / [llength $::env(ECO_BLOCK_CUT_LAYERS)]}] partitions"
+}
+
 source_step_tcl PRE DETAIL_ROUTE
 set route_log $::env(LOG_DIR)/6_eco_route.drt.log
 utl::teeFileBegin $route_log

@@ -9,7 +9,8 @@
 #    timing view carries no on-chip variation of its own clock tree, so flat
 #    timing reads such paths 15 to 17 ps worse than the views do.
 # Step 1 runs only with ECO_CLOCK_BALANCE = 1; otherwise the branches are
-# measured and reported. With ECO_CLOCK_DRY = 1 the script reports what it
+# measured and reported. Ahead of it, with ECO_CLOCK_PIN_BALANCE = 1, the
+# four partition clock pins are balanced to the latest of them. With ECO_CLOCK_DRY = 1 the script reports what it
 # would do, and the session stops.
 
 source /opt/signoff/sdc.tcl
@@ -177,6 +178,87 @@ foreach inst [$block getInsts] {
   }
 }
 set eco_hosts [lsort $eco_hosts]
+
+# The partitions' clock pins balanced to the latest of them, with
+# ECO_CLOCK_PIN_BALANCE = 1: each pin that arrives early takes delay buffers
+# right in front of it. The trunk's runs are of equal length as placed, yet
+# routed they reached the four pins 33.2 ps apart at SS and 30.3 ps at FF
+# (run 36), against 20 ps between partition clock pins in the
+# specification, and that spread adds to the partition's own in the skew over
+# both levels. One buffer first gives each early pin its step at both
+# corners; then each takes the count that brings it nearest the latest pin's
+# arrival at both corners at once, measured before any buffer.
+proc eco_pin_times {hosts} {
+  set found {}
+  foreach host $hosts {
+    dict set found $host [eco_pin_arrival $host/clk]
+  }
+  return $found
+}
+proc eco_pin_count {deficit step} {
+  set best 0
+  set best_error 1e9
+  for {set count 0} {$count <= 8} {incr count} {
+    set error 0
+    foreach corner {slow fast} {
+      set error [expr {max($error, abs([dict get $deficit $corner] - $count * [dict get $step $corner]))}]
+    }
+    if {$error < $best_error - 0.5} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+if {!$eco_dry && [info exists ::env(ECO_CLOCK_PIN_BALANCE)] && $::env(ECO_CLOCK_PIN_BALANCE)} {
+  set eco_pin_before [eco_pin_times $eco_hosts]
+  foreach corner {slow fast} {
+    set values {}
+    dict for {host times} $eco_pin_before {
+      lappend values [dict get $times $corner]
+    }
+    set eco_pin_latest($corner) [tcl::mathfunc::max {*}$values]
+  }
+  set eco_pin_added {}
+  set eco_pin_steps {}
+  for {set round 0} {$round < 3} {incr round} {
+    set before [eco_pin_times $eco_hosts]
+    set padded {}
+    dict for {host times} $before {
+      set deficit {}
+      foreach corner {slow fast} {
+        dict set deficit $corner [expr {$eco_pin_latest($corner) - [dict get $times $corner]}]
+      }
+      if {[dict exists $eco_pin_steps $host]} {
+        set count [eco_pin_count $deficit [dict get $eco_pin_steps $host]]
+      } else {
+        set count [expr {[dict get $deficit slow] > 4.0 && [dict get $deficit fast] > 4.0 ? 1 : 0}]
+      }
+      if {$count > 0} {
+        eco_delay_pin $host clk $count
+        dict set padded $host $count
+        dict incr eco_pin_added $host $count
+      }
+    }
+    if {![dict size $padded]} {
+      break
+    }
+    set after [eco_pin_times $eco_hosts]
+    dict for {host count} $padded {
+      foreach corner {slow fast} {
+        set rise [expr {([dict get $after $host $corner] - [dict get $before $host $corner]) / $count}]
+        dict set eco_pin_steps $host $corner [expr {max(2.0, $rise)}]
+      }
+    }
+  }
+  set eco_pin_after [eco_pin_times $eco_hosts]
+  foreach host $eco_hosts {
+    eco_say [format "clock pin %s/clk: slow %6.1f -> %6.1f, fast %6.1f -> %6.1f ps, %d delay buffers" $host \
+      [dict get $eco_pin_before $host slow] [dict get $eco_pin_after $host slow] \
+      [dict get $eco_pin_before $host fast] [dict get $eco_pin_after $host fast] \
+      [expr {[dict exists $eco_pin_added $host] ? [dict get $eco_pin_added $host] : 0}]]
+  }
+}
 foreach corner {slow fast} {
   set channel [open $::env(HOST_VIEWS)/ptc_host_$corner.latency]
   set insertion($corner) [string trim [read $channel]]
