@@ -25,3 +25,16 @@ export ECO_CLOCK_PIN_BALANCE = 1
 export ECO_BLOCK_CUT_MASTER = ptc_host
 export ECO_BLOCK_CUT_LAYERS = V4 V5 V6
 export ECO_BLOCK_CUT_EDGE = 0.29
+
+# The top's registers are padded into a window against the partitions'
+# sinks that keeps skew over both levels within this (config.mk: 90). The
+# fewest buffers bring a branch just inside the window, so with 90 the
+# branches would gather at its early end while the west port's registers
+# stay at its late end, about 75 ps apart at SS, against port registers
+# within 58.8 ps of the top's mean.
+export ECO_CLOCK_SKEW = 75
+
+# Sizes tried for the delay buffer in front of an early partition clock pin
+# (LVT, like the tree's buffers)
+export ECO_CLOCK_PIN_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L

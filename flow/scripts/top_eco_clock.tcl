@@ -10,8 +10,9 @@
 #    timing reads such paths 15 to 17 ps worse than the views do.
 # Step 1 runs only with ECO_CLOCK_BALANCE = 1; otherwise the branches are
 # measured and reported. Ahead of it, with ECO_CLOCK_PIN_BALANCE = 1, the
-# four partition clock pins are balanced to the latest of them. With ECO_CLOCK_DRY = 1 the script reports what it
-# would do, and the session stops.
+# four partition clock pins are balanced to the latest of them. With
+# ECO_CLOCK_DRY = 1 the script reports what it would do, and the session
+# stops.
 
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
@@ -115,15 +116,75 @@ proc eco_branch_pin {branch} {
   expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
 }
 
+# The wire arc of the timing graph from a driver pin to a load pin
+proc eco_wire_edge {driver load} {
+  set iterator [[lindex [[get_pins $driver] vertices] 0] out_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[get_full_name [[$edge to] pin]] eq $load} {
+      $iterator finish
+      return $edge
+    }
+  }
+  $iterator finish
+  error "ECO: no wire from $driver to $load"
+}
+
 # Buffers in front of a pin, stacked next to it
+# The session times the routed wires from their extraction, in which a new
+# buffer's input is no node: the wire from the net's driver to the first new
+# buffer would time as none, though routed it keeps the old pin's place and
+# length (run 36's run nets to the partition clock pins: 22 to 42 ps). That
+# wire's delays are carried over from the pin's, at each corner, so that the
+# balancing and the hold repair after it see the delay the routing will give.
+# The slew at the buffer's input stays the driver's, which leaves the first
+# buffer a few ps faster here than once routed.
+proc eco_wire_delays {driver load} {
+  sta::worst_slack_cmd max
+  set edge [eco_wire_edge $driver $load]
+  set delays {}
+  foreach arc [$edge timing_arcs] {
+    foreach scene [sta::scenes] {
+      foreach min_max {min max} {
+        lappend delays [$edge arc_delay $arc $scene $min_max]
+      }
+    }
+  }
+  return $delays
+}
+proc eco_annotate_wire {driver load delays} {
+  set edge [eco_wire_edge $driver $load]
+  foreach arc [$edge timing_arcs] {
+    foreach scene [sta::scenes] {
+      foreach min_max {min max} {
+        set delays [lassign $delays delay]
+        sta::set_arc_delay $edge $arc $scene $min_max $delay
+      }
+    }
+  }
+}
+# The pin's driver, as instance/terminal
+proc eco_driver_pin {inst pin} {
+  set driver [[[[[ord::get_db_block] findInst $inst] findITerm $pin] getNet] getFirstOutput]
+  return [[$driver getInst] getName]/[[$driver getMTerm] getName]
+}
+# Returns the first buffer, which the wire from the old driver reaches
 proc eco_delay_pin {inst pin count} {
-  set buffer [[ord::get_db_block] findInst $inst]
-  lassign [[$buffer findITerm $pin] getAvgXY] found x y
+  set block [ord::get_db_block]
+  set target [[$block findInst $inst] findITerm $pin]
+  set driver_name [eco_driver_pin $inst $pin]
+  set delays [eco_wire_delays $driver_name $inst/$pin]
+  lassign [$target getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins [get_pins $inst/$pin] \
       -location $location -buffer_name eco_clk_delay -net_name eco_clknet_delay
+    if {$index == 0} {
+      set first [[[$target getNet] getFirstOutput] getInst]
+    }
   }
+  eco_annotate_wire $driver_name [$first getName]/A $delays
+  return $first
 }
 
 # The window that the top's registers must keep at each corner so that the
@@ -165,10 +226,6 @@ proc eco_padding {times steps} {
   return $best
 }
 
-proc eco_median {values} {
-  lindex [lsort -real $values] [expr {[llength $values] / 2}]
-}
-
 # Target: the partitions' registers, the mean arrival at their clock pins
 # plus the partition's own insertion from its views
 set eco_hosts {}
@@ -179,36 +236,44 @@ foreach inst [$block getInsts] {
 }
 set eco_hosts [lsort $eco_hosts]
 
+# A delay buffer taken out again, its loads back on its input net
+proc eco_remove_buffer {buffer} {
+  set in [[$buffer findITerm A] getNet]
+  set out [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $buffer
+  if {[$out getWire] ne "NULL"} {
+    odb::dbWire_destroy [$out getWire]
+  }
+  odb::dbNet_destroy $out
+  if {[$in getWire] ne "NULL"} {
+    odb::dbWire_destroy [$in getWire]
+  }
+}
+
 # The partitions' clock pins balanced to the latest of them, with
-# ECO_CLOCK_PIN_BALANCE = 1: each pin that arrives early takes delay buffers
+# ECO_CLOCK_PIN_BALANCE = 1: a pin that arrives early takes a delay buffer
 # right in front of it. The trunk's runs are of equal length as placed, yet
 # routed they reached the four pins 33.2 ps apart at SS and 30.3 ps at FF
-# (run 36), against 20 ps between partition clock pins in the
-# specification, and that spread adds to the partition's own in the skew over
-# both levels. One buffer first gives each early pin its step at both
-# corners; then each takes the count that brings it nearest the latest pin's
-# arrival at both corners at once, measured before any buffer.
+# (run 36), against 20 ps between partition clock pins in the specification,
+# and that spread adds to the partition's own in the skew over both levels.
+# The spread is the run nets' wires, alike at both corners, while a buffer
+# gives about twice as much at SS as at FF, so the size is chosen on both.
 proc eco_pin_times {hosts} {
   set found {}
   foreach host $hosts {
     dict set found $host [eco_pin_arrival $host/clk]
   }
   return $found
-}
-proc eco_pin_count {deficit step} {
-  set best 0
-  set best_error 1e9
-  for {set count 0} {$count <= 8} {incr count} {
-    set error 0
-    foreach corner {slow fast} {
-      set error [expr {max($error, abs([dict get $deficit $corner] - $count * [dict get $step $corner]))}]
-    }
-    if {$error < $best_error - 0.5} {
-      set best $count
-      set best_error $error
-    }
-  }
-  return $best
 }
 if {!$eco_dry && [info exists ::env(ECO_CLOCK_PIN_BALANCE)] && $::env(ECO_CLOCK_PIN_BALANCE)} {
   set eco_pin_before [eco_pin_times $eco_hosts]
@@ -219,44 +284,57 @@ if {!$eco_dry && [info exists ::env(ECO_CLOCK_PIN_BALANCE)] && $::env(ECO_CLOCK_
     }
     set eco_pin_latest($corner) [tcl::mathfunc::max {*}$values]
   }
+  set deficits {}
+  dict for {host times} $eco_pin_before {
+    foreach corner {slow fast} {
+      dict set deficits $host $corner [expr {$eco_pin_latest($corner) - [dict get $times $corner]}]
+    }
+  }
+  # Each early pin takes one buffer, then the size of it (ECO_CLOCK_PIN_CELLS)
+  # that brings it nearest the latest pin at both corners, or none. The
+  # buffer's input wire keeps its delays through each size (above).
   set eco_pin_added {}
-  set eco_pin_steps {}
-  for {set round 0} {$round < 3} {incr round} {
-    set before [eco_pin_times $eco_hosts]
-    set padded {}
-    dict for {host times} $before {
-      set deficit {}
+  foreach host $eco_hosts {
+    set error_none [expr {max([dict get $deficits $host slow], [dict get $deficits $host fast])}]
+    if {$error_none <= 2.0} {
+      continue
+    }
+    set driver_name [eco_driver_pin $host clk]
+    set delays [eco_wire_delays $driver_name $host/clk]
+    set buffer [eco_delay_pin $host clk 1]
+    set best ""
+    set best_error $error_none
+    foreach cell $::env(ECO_CLOCK_PIN_CELLS) {
+      replace_cell [$buffer getName] $cell
+      eco_annotate_wire $driver_name [$buffer getName]/A $delays
+      set times [eco_pin_arrival $host/clk]
+      set error 0
       foreach corner {slow fast} {
-        dict set deficit $corner [expr {$eco_pin_latest($corner) - [dict get $times $corner]}]
+        set error [expr {max($error, abs($eco_pin_latest($corner) - [dict get $times $corner]))}]
       }
-      if {[dict exists $eco_pin_steps $host]} {
-        set count [eco_pin_count $deficit [dict get $eco_pin_steps $host]]
-      } else {
-        set count [expr {[dict get $deficit slow] > 4.0 && [dict get $deficit fast] > 4.0 ? 1 : 0}]
-      }
-      if {$count > 0} {
-        eco_delay_pin $host clk $count
-        dict set padded $host $count
-        dict incr eco_pin_added $host $count
+      eco_say [format "clock pin %s/clk with %s: slow %6.1f, fast %6.1f ps" $host $cell \
+        [dict get $times slow] [dict get $times fast]]
+      if {$error < $best_error - 0.5} {
+        set best $cell
+        set best_error $error
       }
     }
-    if {![dict size $padded]} {
-      break
-    }
-    set after [eco_pin_times $eco_hosts]
-    dict for {host count} $padded {
-      foreach corner {slow fast} {
-        set rise [expr {([dict get $after $host $corner] - [dict get $before $host $corner]) / $count}]
-        dict set eco_pin_steps $host $corner [expr {max(2.0, $rise)}]
-      }
+    if {$best eq ""} {
+      # Reconnected, the pin's net loses its extraction in this session
+      eco_remove_buffer $buffer
+      eco_annotate_wire $driver_name $host/clk $delays
+    } else {
+      replace_cell [$buffer getName] $best
+      eco_annotate_wire $driver_name [$buffer getName]/A $delays
+      dict set eco_pin_added $host $best
     }
   }
   set eco_pin_after [eco_pin_times $eco_hosts]
   foreach host $eco_hosts {
-    eco_say [format "clock pin %s/clk: slow %6.1f -> %6.1f, fast %6.1f -> %6.1f ps, %d delay buffers" $host \
+    eco_say [format "clock pin %s/clk: slow %6.1f -> %6.1f, fast %6.1f -> %6.1f ps, %s" $host \
       [dict get $eco_pin_before $host slow] [dict get $eco_pin_after $host slow] \
       [dict get $eco_pin_before $host fast] [dict get $eco_pin_after $host fast] \
-      [expr {[dict exists $eco_pin_added $host] ? [dict get $eco_pin_added $host] : 0}]]
+      [expr {[dict exists $eco_pin_added $host] ? [dict get $eco_pin_added $host] : "no delay buffer"}]]
   }
 }
 foreach corner {slow fast} {
@@ -397,7 +475,13 @@ proc eco_units {level srams} {
       dict lappend means $tap ${corner}_max [dict get $times ${corner}_max]
     }
   }
-  dict for {tap lists} $means {
+  # Each tap's entry is a flat list of key and value pairs, one set for each
+  # branch below it ('dict get' on it would read the last branch alone)
+  dict for {tap pairs} $means {
+    set lists {}
+    foreach {key value} $pairs {
+      dict lappend lists $key $value
+    }
     foreach corner {slow fast} {
       dict set units $tap $corner [eco_mean [dict get $lists $corner]]
       dict set units $tap ${corner}_min [tcl::mathfunc::min {*}[dict get $lists ${corner}_min]]
@@ -407,32 +491,46 @@ proc eco_units {level srams} {
   return $units
 }
 
-# One buffer first gives each unit that starts early its step at both
-# corners, then three quarters of the count that brings it nearest its
-# windows, then two rounds complete it. A step is held near the median step,
-# since a unit's reading also carries what its neighbours' buffers did to
-# shared nets. A unit that is only late is left.
+# The unit that starts furthest before its window takes one buffer
+# first, which gives the step at both corners for the others. Each unit then
+# takes the count that brings it nearest its windows at both corners (a
+# buffer gives about twice as much at SS as at FF), and two more rounds
+# complete it with its own measured step. A unit that is only late is left.
+# (Run 37's first try gave every early unit one buffer before any count, and
+# the west strip's gates, early only at FF, ended 35 ps after the window at SS.)
 proc eco_pad_rounds {level srams} {
   set added 0
   set steps {}
-  for {set round 0} {$round < 4} {incr round} {
+  set before [eco_units $level $srams]
+  set first ""
+  set first_early 0.5
+  dict for {unit times} $before {
+    set early [expr {max([lindex [eco_window slow] 0] - [dict get $times slow_min], \
+      [lindex [eco_window fast] 0] - [dict get $times fast_min])}]
+    if {$early > $first_early} {
+      set first $unit
+      set first_early $early
+    }
+  }
+  if {$first eq ""} {
+    return 0
+  }
+  eco_delay_pin $first [eco_branch_pin $first] 1
+  incr added
+  set after [eco_units $level $srams]
+  set default {}
+  foreach corner {slow fast} {
+    dict set default $corner [expr {max(2.0, [dict get $after $first $corner] - [dict get $before $first $corner])}]
+  }
+  dict set steps $first $default
+  eco_say [format "%s: one delay buffer in front of %s gives %.1f ps at SS and %.1f ps at FF" $level $first \
+    [dict get $default slow] [dict get $default fast]]
+  for {set round 0} {$round < 3} {incr round} {
     set before [eco_units $level $srams]
     set padded {}
     dict for {unit times} $before {
-      if {[dict exists $steps $unit]} {
-        set count [eco_padding $times [dict get $steps $unit]]
-        if {$round == 1} {
-          set count [expr {$count > 0 ? max(1, int(0.75 * $count)) : 0}]
-        }
-      } else {
-        # First buffer where a unit starts before its window at a corner
-        set count 0
-        foreach corner {slow fast} {
-          if {[lindex [eco_window $corner] 0] - [dict get $times ${corner}_min] > 0.5} {
-            set count 1
-          }
-        }
-      }
+      set step [expr {[dict exists $steps $unit] ? [dict get $steps $unit] : $default}]
+      set count [eco_padding $times $step]
       if {$count > 0} {
         eco_delay_pin $unit [eco_branch_pin $unit] $count
         dict set padded $unit $count
@@ -443,20 +541,10 @@ proc eco_pad_rounds {level srams} {
       break
     }
     set after [eco_units $level $srams]
-    foreach corner {slow fast} {
-      set rises {}
-      dict for {unit count} $padded {
-        dict set rise $unit $corner \
-          [expr {([dict get $after $unit $corner] - [dict get $before $unit $corner]) / $count}]
-        lappend rises [dict get $rise $unit $corner]
-      }
-      set typical($corner) [eco_median $rises]
-    }
     dict for {unit count} $padded {
       foreach corner {slow fast} {
-        set step [dict get $rise $unit $corner]
-        set step [expr {min(max($step, 0.6 * $typical($corner)), 1.6 * $typical($corner))}]
-        dict set steps $unit $corner [expr {max(2.0, $step)}]
+        dict set steps $unit $corner \
+          [expr {max(2.0, ([dict get $after $unit $corner] - [dict get $before $unit $corner]) / $count)}]
       }
     }
     eco_say "$level round $round: [dict size $padded] units, buffers so far $added"
@@ -476,28 +564,6 @@ proc eco_front_buffer {unit} {
     return ""
   }
   return [$driver getInst]
-}
-proc eco_remove_buffer {buffer} {
-  set in [[$buffer findITerm A] getNet]
-  set out [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in
-  }
-  odb::dbInst_destroy $buffer
-  if {[$out getWire] ne "NULL"} {
-    odb::dbWire_destroy [$out getWire]
-  }
-  odb::dbNet_destroy $out
-  if {[$in getWire] ne "NULL"} {
-    odb::dbWire_destroy [$in getWire]
-  }
 }
 proc eco_trim_rounds {level srams} {
   set removed 0
@@ -541,6 +607,10 @@ set eco_removed 0
 if {!$eco_dry && $::env(ECO_CLOCK_BALANCE)} {
   incr eco_removed [eco_trim_rounds branch $eco_srams]
   incr eco_removed [eco_trim_rounds tap $eco_srams]
+  # Taps first, then what each branch still lacks. (In the trial of run 37
+  # the tap level read each tap by its last branch alone, and two buffers in
+  # front of clk_tap_west_0_gates took u_ingress/_7016_ below it from 520 to
+  # 557 ps at SS; fixed in eco_units.)
   incr eco_added [eco_pad_rounds tap $eco_srams]
   incr eco_added [eco_pad_rounds branch $eco_srams]
 }
