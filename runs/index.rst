@@ -409,6 +409,17 @@ have a typical view only. DRC is the router's own count.
      - 0 after 7 passes; the ECO's routing left 4 after 64 passes on its second try
      - 35,728 (68 made RVT)
      - 5,522 of the top's own cells
+   * - 37
+     - ptc_top
+     - commit 8267c29 on run 35's views; run 36 up to its final stage
+     - final after the timing ECO with the clock balanced again and the threshold-voltage ECO (round 0, no swap); sign-off FAIL (slack: hold at FF; clocks: slew at TT; IR open)
+     - +37.3 (flow's report)
+     - 0
+     - -4.7 (sign-off, FF)
+     - none
+     - the ECO's routing 0 on its third try (two stopped on pins without access point)
+     - 34,872
+     - 5,460 of the top's own cells
 
 Records
 -------
@@ -432,3 +443,4 @@ Records
    21_rebuild
    22_outline
    23_chain
+   24_chain

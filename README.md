@@ -22,30 +22,38 @@ chain in dependency order: the partition through its ECO, its views, the top
 on those views through its timing and threshold-voltage ECOs, sign-off at
 both levels and the own checks.
 
-The second chain on these outlines (runs 35 and 36, from the files of commit
-2ab807c, runs/23_chain.rst) gave:
+The third chain on these outlines (runs 35 and 37, from the files of commit
+8267c29, runs/24_chain.rst) ran the top again from its timing ECO, which now
+balances the partition clock pins and the top's branches on the routed wires
+before its hold repair. It gave:
 
-- `ptc_host` (run 35): SIGNOFF PASS, 28 checks passed, setup +7.4 ps and
-  hold +1.5 ps, port registers within 48.6 ps of the mean clock arrival
-  (limit 58.8 ps).
-- `ptc_top` (run 36, on run 35's views): SIGNOFF FAIL. 26 checks passed, slack
-  (setup +24.1 ps, hold +1.2 ps at FF), drc, lvs and levels among them. It
-  failed clocks (the west port's registers 71.3 ps from the top's mean clock
-  arrival at SS, against 58.8 ps) and routing (four M6 shorts that the timing
-  ECO's router left at `u_host0`'s east edge), and IR is open as a fault of
-  the command (VSS 3.37%, VDD 4.80% against 2%, at the one node where it
-  draws each partition's current).
-- Own checks: flat timing is met in both modes at SS and FF, inside each
-  level and between them, and insertion is 592.9 ps against 600 ps. The
-  skew over both levels (119.5 ps at SS, 111.3 ps at FF) and between the
-  partition clock pins (33.2 ps against 20 ps) still miss, as does the IR sum
-  from the sign-off reports.
+- `ptc_host` (run 35, its ECO rebuilt bit for bit and signed off again):
+  SIGNOFF PASS, 28 checks passed, setup +7.4 ps and hold +1.5 ps, port
+  registers within 48.6 ps of the mean clock arrival (limit 58.8 ps).
+- `ptc_top` (run 37, on run 35's views): SIGNOFF FAIL. 25 checks passed,
+  drc, lvs, routing and levels among them: the port registers now lie within
+  58.8 ps of the top's mean clock arrival and the ECO's routing left no short
+  (run 36 failed both). It fails hold at FF on 10 scan-in pins of
+  `u_dir_cache` (-4.7 ps) and clock slew at TT on 8 register clock pins of
+  `u_dir_cache` (68.4 ps against 60), both new with this ECO, and IR is open
+  as a fault of the command (VSS 3.37%, VDD 4.80% against 2%, at the one
+  node where it draws each partition's current).
+- Own checks: the skew over both levels came down to 105.1 ps at SS and
+  104.3 ps at FF (run 36: 119.5 and 111.3; limit 100) and between the
+  partition clock pins to 18.5 ps at SS (limit 20) but 26.9 ps at FF;
+  insertion is 592.1 ps against 600 ps. Flat hold now misses between the
+  levels (`u_host0`'s outputs into the top, -24.4 ps at FF) and inside the
+  top (-19.3 ps at SS): a buffer right at `u_host0`'s clock pin sharpened the
+  edge into the partition, whose own first stages then got faster, which the
+  partition's timing view and so the ECO's session do not show. The IR sum
+  from the sign-off reports misses as before.
 
-Until the top passes, the last top on the earlier outlines (run 31, OPEN on
-IR alone) is the best signed-off state of that level; the second table keeps
-its figures. What is open is listed in `signoff/pending` and in
-runs/23_chain.rst with its figure and cause. Figures name the run or commit
-that made them; runs/ has the table and the records.
+Run 36 (the second chain, runs/23_chain.rst) stays in the tables below where
+its figures are better; until the top passes, the last top on the earlier
+outlines (run 31, OPEN on IR alone) is the best signed-off state of that
+level. What is open is listed in `signoff/pending` and in runs/24_chain.rst
+with its figure and cause. Figures name the run or commit that made them;
+runs/ has the table and the records.
 
 | Target | Specification | Frozen outlines | From |
 | --- | --- | --- | --- |
@@ -57,13 +65,13 @@ that made them; runs/ has the table and the records.
 | Partition setup and hold, sign-off | 0 or better | setup +7.4 ps, hold +1.5 ps | run 35 |
 | Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 35 |
 | Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 35 |
-| Top sign-off (whole run) | SIGNOFF PASS | FAIL on clocks and routing; IR open as a fault of the command | run 36, runs/excerpts/ptc_top_run36_signoff.txt |
-| Top setup and hold, sign-off | 0 or better | setup +24.1 ps, hold +1.2 ps at FF | run 36 |
-| Top clock, sign-off | port registers within 58.8 ps of the mean | 71.3 ps at SS, 61 of 929 over | run 36 |
+| Top sign-off (whole run) | SIGNOFF PASS | FAIL on slack (hold at FF) and clocks (slew at TT); IR open as a fault of the command (run 36: FAIL on clocks and routing) | run 37, runs/excerpts/ptc_top_run37_signoff.txt |
+| Top setup and hold, sign-off | 0 or better | hold -4.7 ps at FF, 10 scan-in endpoints (run 36: setup +24.1 ps, hold +1.2 ps) | run 37 |
+| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | port registers met; slew 68.4 ps at TT, 8 pins over (run 36: port registers 71.3 ps at SS, slew met) | run 37 |
 | Flat setup across both levels | 0 or better | met in both modes at SS and FF: +6.8 ps inside the partitions, +24.1 ps inside the top, +315.1 ps between levels at SS | `make flat-timing`, runs 35 and 36 |
-| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +7.8 ps between levels, +2.9 ps inside the top | `make flat-timing`, runs 35 and 36 |
+| Flat hold across both levels | 0 or better | runs 35 and 37 miss: -24.4 ps at FF between levels (u_host0 to the top), -19.3 ps at SS inside the top; runs 35 and 36 met it (+4.5, +7.8, +2.9 ps at FF) | `make flat-timing`, runs 35 and 36, and 35 and 37 |
 | Clock insertion, both levels | at most 600 ps | 592.9 ps at SS (an SRAM of u_host2), 428.5 ps at FF | `make clock-report`, runs 35 and 36 |
-| Clock skew over both levels | at most 100 ps | 119.5 ps at SS, 111.3 ps at FF; partition clock pins within 33.2 ps at SS (limit 20) | `make clock-report`, runs 35 and 36 |
+| Clock skew over both levels | at most 100 ps | 105.1 ps at SS, 104.3 ps at FF; partition clock pins within 18.5 ps at SS and 26.9 ps at FF (limit 20); runs 35 and 36: 119.5 and 111.3 ps, pins 33.2 ps | `make clock-report`, runs 35 and 37 |
 | Hold buffers | under 10% of cell area | partition 7.90%, top 7.91%, instance 7.90% | `make area-vt`, runs 35 and 36 |
 | SLVT share, whole instance | at most 32% of cells | 10.93% of cells | `make area-vt`, runs 35 and 36 |
 | IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.80% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 35 and 36 |
@@ -134,15 +142,19 @@ its estimate.
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
-- On the frozen outlines the top's routed clock tree misses the skew over
-  both levels (119.5 ps at SS against 100) and its port-register skew (71.3
-  ps against 58.8), because the tree step balances the branches on
-  estimated wires and the timing ECO does not balance them again on the
-  extracted ones (run 36). The threshold-voltage ECO could meet the
-  port-register guard only with a hold miss, so it applied an earlier round.
-- The timing ECO's router can end with violations (four M6 shorts at
-  `u_host0`'s east edge in run 36); `eco_route.tcl` now stops on them and
-  retries with those nets, which has not been run through a routing.
+- On the frozen outlines the skew over both levels still misses (105.1 ps
+  at SS against 100, run 37). The timing ECO now balances the branches and
+  the partition clock pins on the routed wires, but it reads a partition pin
+  through the partition's timing view, which does not show how the edge
+  that the top drives into the pin changes the partition's own first stages:
+  a buffer right at `u_host0`'s pin gave +3.7 ps at SS in flat timing where
+  the session read +26.8 ps, and left `u_host0`'s registers earliest, with
+  flat hold misses from its outputs into the top (-24.4 ps at FF) that the
+  top's sign-off does not see (runs/24_chain.rst).
+- The timing ECO's routing stops on pins without access point after some
+  passes (two tries of three in run 37) and starts again with those cells'
+  nets; each try costs 12 to 21 minutes. Its keep-out of vias inside the
+  partitions ended run 36's M6 shorts.
 - The flow's final report times both corners in one session and reads hold
   -2.76 ps on run 36 at the input `dev_req_valid`, where sign-off reads +1.2
   ps at FF on the same path; setup agrees (+24.15 and +24.147 ps on the same
