@@ -131,7 +131,13 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        the register trees, insertion is 592.9 ps and skew over both levels
        119.5 ps at SS and 111.3 ps at FF, but routed the pins came 33.2 ps
        apart, since the runs to ``u_host2`` and ``u_host3`` extract slower
-       than the step estimated them (runs/23_chain.rst). Still open.
+       than the step estimated them (runs/23_chain.rst). On runs 35 and
+       37 the timing ECO balanced the pins and branches on the routed wires:
+       skew over both levels 105.1 ps at SS and 104.3 ps at FF, pins 18.5
+       ps apart at SS but 26.9 ps at FF, since a buffer right at a pin
+       sharpens the edge into the partition, whose own first stages then
+       speed up where its timing view does not show it
+       (runs/24_chain.rst). Still open.
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
