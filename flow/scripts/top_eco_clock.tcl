@@ -188,16 +188,54 @@ proc eco_delay_pin {inst pin count} {
 }
 
 # The window that the top's registers must keep at each corner so that the
-# skew over both levels stays within ECO_CLOCK_SKEW ps: partition sinks reach
-# from their earliest to their latest, against the target, and
-# every top sink must lie within the skew of both ends. The partition's views
-# record its sinks' spread (ptc_host_<corner>.sinks).
-proc eco_window {corner} {
-  set channel [open $::env(HOST_VIEWS)/ptc_host_$corner.sinks]
-  lassign [read $channel] early late
+# skew over both levels stays within ECO_CLOCK_SKEW ps: every top sink within
+# that of the latest partition sink and of the earliest. Each partition's
+# sinks lie at its clock pin as this session reads it, plus its insertion,
+# plus their earliest and latest against it (ECO_HOST_SINKS_<corner>, written
+# by flow/scripts/host_sinks.tcl from the partition's database, each sink
+# midway between its early and late arrival as the clock report reads it).
+# The views' own .sinks file, the earliest early and the latest late arrival,
+# had made the window 36 ps narrower at SS (run 37). Set by eco_set_windows
+# once the pins are balanced.
+proc eco_host_sinks {corner} {
+  set channel [open $::env(ECO_HOST_SINKS_[string toupper $corner])]
+  set values [read $channel]
   close $channel
+  if {[llength $values] != 3 || ![string is double -strict [lindex $values 2]]} {
+    error "ECO: ECO_HOST_SINKS_[string toupper $corner] holds no insertion, earliest and latest"
+  }
+  return $values
+}
+proc eco_set_windows {hosts} {
   set skew $::env(ECO_CLOCK_SKEW)
-  list [expr {$::eco_target($corner) + $late - $skew}] [expr {$::eco_target($corner) + $early + $skew}]
+  foreach corner {slow fast} {
+    lassign [eco_host_sinks $corner] insertion early late
+    set earliest {}
+    set latest {}
+    foreach host $hosts {
+      set pin [dict get [eco_pin_arrival $host/clk] $corner]
+      lappend earliest [expr {$pin + $insertion + $early}]
+      lappend latest [expr {$pin + $insertion + $late}]
+    }
+    set low [expr {[tcl::mathfunc::max {*}$latest] - $skew}]
+    set high [expr {[tcl::mathfunc::min {*}$earliest] + $skew}]
+    eco_say [format "%-6s partition sinks %6.1f to %6.1f ps" $corner \
+      [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
+    # Port registers must stay within 5% of the period of the top's mean
+    # arrival (sign-off's port skew, 58.8 ps). The top's registers are kept
+    # within ECO_CLOCK_PORT_SPAN of the partitions' registers' mean, so that
+    # the top's mean lands near it: the skew window alone reached 551.5 ps at
+    # SS on run 36's top, and padding the west tap took the west port's
+    # registers to 59.3 ps after a top mean of 480.4 ps (trial).
+    if {[info exists ::env(ECO_CLOCK_PORT_SPAN)]} {
+      set low [expr {max($low, $::eco_target($corner) - $::env(ECO_CLOCK_PORT_SPAN))}]
+      set high [expr {min($high, $::eco_target($corner) + $::env(ECO_CLOCK_PORT_SPAN))}]
+    }
+    set ::eco_window_bounds($corner) [list $low $high]
+  }
+}
+proc eco_window {corner} {
+  return $::eco_window_bounds($corner)
 }
 
 # How far a unit with count more buffers lies outside the windows
@@ -236,8 +274,11 @@ foreach inst [$block getInsts] {
 }
 set eco_hosts [lsort $eco_hosts]
 
-# A delay buffer taken out again, its loads back on its input net
-proc eco_remove_buffer {buffer} {
+# A delay buffer taken out again, its loads back on its input net. The input
+# net's wire is destroyed, so that it is routed again to the loads, unless
+# keep_wire says that it still reaches them (a buffer that this session put
+# right at them).
+proc eco_remove_buffer {buffer {keep_wire 0}} {
   set in [[$buffer findITerm A] getNet]
   set out [[$buffer findITerm Y] getNet]
   set loads {}
@@ -255,7 +296,7 @@ proc eco_remove_buffer {buffer} {
     odb::dbWire_destroy [$out getWire]
   }
   odb::dbNet_destroy $out
-  if {[$in getWire] ne "NULL"} {
+  if {!$keep_wire && [$in getWire] ne "NULL"} {
     odb::dbWire_destroy [$in getWire]
   }
 }
@@ -290,43 +331,79 @@ if {!$eco_dry && [info exists ::env(ECO_CLOCK_PIN_BALANCE)] && $::env(ECO_CLOCK_
       dict set deficits $host $corner [expr {$eco_pin_latest($corner) - [dict get $times $corner]}]
     }
   }
-  # Each early pin takes one buffer, then the size of it (ECO_CLOCK_PIN_CELLS)
-  # that brings it nearest the latest pin at both corners, or none. The
-  # buffer's input wire keeps its delays through each size (above).
+  # Each early pin takes one buffer, or two alike, in front of the repeater
+  # that drives its run net (clk_run_<partition>), of the size
+  # (ECO_CLOCK_PIN_CELLS) that brings the pin nearest the latest pin at both
+  # corners, or none. The run net keeps its driver and its wire, so the edge
+  # at the partition's pin keeps its slew: run 37's buffer right at
+  # u_host0/clk sharpened that edge, which sped up the partition's own first
+  # stages by 23 ps at SS, where its timing view, ending at the pin, read the
+  # pin 26.8 ps later. The buffer's input wire keeps the delays of the wire
+  # that reached the repeater (eco_delay_pin), through each size.
   set eco_pin_added {}
   foreach host $eco_hosts {
+    # A pin within ECO_CLOCK_PIN_TOLERANCE of the latest at both corners is
+    # left as routed: a buffer tried and taken out again leaves the trunk net
+    # without its extraction in this session, which then reads the pin
+    # several ps early (7.7 ps at SS for u_host3 in a trial)
     set error_none [expr {max([dict get $deficits $host slow], [dict get $deficits $host fast])}]
-    if {$error_none <= 2.0} {
+    if {$error_none <= $::env(ECO_CLOCK_PIN_TOLERANCE)} {
       continue
     }
-    set driver_name [eco_driver_pin $host clk]
-    set delays [eco_wire_delays $driver_name $host/clk]
-    set buffer [eco_delay_pin $host clk 1]
+    set run [[[[$block findInst $host] findITerm clk] getNet] getFirstOutput]
+    set run [[$run getInst] getName]
+    if {![string match BUF* [[[$block findInst $run] getMaster] getName]]} {
+      error "ECO: $host/clk is driven by $run, no buffer"
+    }
+    set driver_name [eco_driver_pin $run A]
+    set delays [eco_wire_delays $driver_name $run/A]
+    set chain [list [eco_delay_pin $run A 1]]
     set best ""
+    set best_count 0
     set best_error $error_none
-    foreach cell $::env(ECO_CLOCK_PIN_CELLS) {
-      replace_cell [$buffer getName] $cell
-      eco_annotate_wire $driver_name [$buffer getName]/A $delays
-      set times [eco_pin_arrival $host/clk]
-      set error 0
-      foreach corner {slow fast} {
-        set error [expr {max($error, abs($eco_pin_latest($corner) - [dict get $times $corner]))}]
+    foreach count {1 2} {
+      if {$count == 2} {
+        # The second between the first and the repeater
+        lappend chain [eco_delay_pin $run A 1]
       }
-      eco_say [format "clock pin %s/clk with %s: slow %6.1f, fast %6.1f ps" $host $cell \
-        [dict get $times slow] [dict get $times fast]]
-      if {$error < $best_error - 0.5} {
-        set best $cell
-        set best_error $error
+      foreach cell $::env(ECO_CLOCK_PIN_CELLS) {
+        foreach buffer $chain {
+          replace_cell [$buffer getName] $cell
+        }
+        eco_annotate_wire $driver_name [[lindex $chain 0] getName]/A $delays
+        set times [eco_pin_arrival $host/clk]
+        set error 0
+        foreach corner {slow fast} {
+          set error [expr {max($error, abs($eco_pin_latest($corner) - [dict get $times $corner]))}]
+        }
+        eco_say [format "clock pin %s/clk with %d %s before %s: slow %6.1f, fast %6.1f ps" $host $count $cell \
+          $run [dict get $times slow] [dict get $times fast]]
+        # No pin ends later than the latest at SS, which sets the insertion
+        # over both levels (run 36: 592.9 ps against 600)
+        if {[dict get $times slow] > $eco_pin_latest(slow) + 1.0} {
+          continue
+        }
+        if {$error < $best_error - 0.5} {
+          set best $cell
+          set best_count $count
+          set best_error $error
+        }
       }
     }
-    if {$best eq ""} {
-      # Reconnected, the pin's net loses its extraction in this session
-      eco_remove_buffer $buffer
-      eco_annotate_wire $driver_name $host/clk $delays
+    # Reconnected, a net loses its extraction in this session; the trunk
+    # net's wire still reaches the repeater
+    while {[llength $chain] > $best_count} {
+      eco_remove_buffer [lindex $chain end] 1
+      set chain [lrange $chain 0 end-1]
+    }
+    if {$best_count == 0} {
+      eco_annotate_wire $driver_name $run/A $delays
     } else {
-      replace_cell [$buffer getName] $best
-      eco_annotate_wire $driver_name [$buffer getName]/A $delays
-      dict set eco_pin_added $host $best
+      foreach buffer $chain {
+        replace_cell [$buffer getName] $best
+      }
+      eco_annotate_wire $driver_name [[lindex $chain 0] getName]/A $delays
+      dict set eco_pin_added $host "$best_count $best before $run"
     }
   }
   set eco_pin_after [eco_pin_times $eco_hosts]
@@ -349,6 +426,7 @@ foreach corner {slow fast} {
   eco_say [format "%-6s partition pins mean %6.1f, insertion %6.1f, registers aimed at %6.1f ps" \
     $corner [eco_mean $values] $insertion($corner) $::eco_target($corner)]
 }
+eco_set_windows $eco_hosts
 
 proc eco_summary {title srams} {
   set times [eco_branch_arrivals $srams]
@@ -384,46 +462,57 @@ proc eco_driver_of {pin_name} {
   set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
   return [[$net getFirstOutput] getInst]
 }
-set eco_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-set eco_slew_limit $::env(ECO_CLOCK_SLEW_SLOW)
-set eco_resized {}
-for {set round 0} {$round < 4} {incr round} {
-  set over {}
-  foreach entry [eco_clock_pin_slews] {
-    lassign $entry name slew
-    if {$slew <= $eco_slew_limit} {
+# Run ahead of the balancing, and again after it, since a delay buffer in
+# front of a gate drives the gate's clock input more slowly than the tree did
+# (run 37: 8 register clock pins at 68.4 ps of slew at TT, behind gates that
+# the balancing had given delay buffers after this step had sized them).
+set ::eco_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+proc eco_slew_rounds {title} {
+  set limit $::env(ECO_CLOCK_SLEW_SLOW)
+  set resized 0
+  for {set round 0} {$round < 4} {incr round} {
+    set over {}
+    foreach entry [eco_clock_pin_slews] {
+      lassign $entry name slew
+      if {$slew <= $limit} {
+        break
+      }
+      set driver [eco_driver_of $name]
+      dict set over [$driver getName] $driver
+    }
+    if {![dict size $over]} {
       break
     }
+    set changed 0
+    dict for {name driver} $over {
+      set master [[$driver getMaster] getName]
+      set index [lsearch $::eco_gate_sizes $master]
+      if {$index < 0 || $index == [llength $::eco_gate_sizes] - 1} {
+        eco_say "clock slew, $title: $name ($master) drives pins over $limit ps, and is left"
+        continue
+      }
+      set bigger [lindex $::eco_gate_sizes [expr {$index + 1}]]
+      if {!$::eco_dry} {
+        replace_cell $name $bigger
+        incr changed
+      }
+      incr resized
+      eco_say "clock slew, $title: $name $master -> $bigger"
+    }
+    if {$::eco_dry || !$changed} {
+      break
+    }
+  }
+  eco_say "slowest register clock pins at the slow corner, $title (ps):"
+  foreach entry [lrange [eco_clock_pin_slews] 0 9] {
+    lassign $entry name slew
     set driver [eco_driver_of $name]
-    dict set over [$driver getName] $driver
+    eco_say [format "  %-48s %6.1f  %s %s" $name $slew [$driver getName] [[$driver getMaster] getName]]
   }
-  if {![dict size $over]} {
-    break
-  }
-  dict for {name driver} $over {
-    set master [[$driver getMaster] getName]
-    set index [lsearch $eco_gate_sizes $master]
-    if {$index < 0 || $index == [llength $eco_gate_sizes] - 1} {
-      eco_say "clock slew: $name ($master) drives pins over $eco_slew_limit ps, and is left"
-      continue
-    }
-    set bigger [lindex $eco_gate_sizes [expr {$index + 1}]]
-    if {!$eco_dry} {
-      replace_cell $name $bigger
-    }
-    dict set eco_resized $name $bigger
-    eco_say "clock slew: $name $master -> $bigger"
-  }
-  if {$eco_dry} {
-    break
-  }
+  return $resized
 }
-eco_say "slowest register clock pins at the slow corner (ps):"
-foreach entry [lrange [eco_clock_pin_slews] 0 9] {
-  lassign $entry name slew
-  set driver [eco_driver_of $name]
-  eco_say [format "  %-48s %6.1f  %s %s" $name $slew [$driver getName] [[$driver getMaster] getName]]
-}
+set ::eco_dry $eco_dry
+eco_slew_rounds "before balancing"
 
 # The tap above a branch: up through buffers to a clk_tap_* buffer, or ""
 # for a branch fed from the trunk (the SRAMs' buffers)
@@ -552,34 +641,60 @@ proc eco_pad_rounds {level srams} {
   return $added
 }
 
-# A unit that lies after its window at a corner loses the delay buffers
-# that an earlier round put in front of it, one a round: the delay of a new
-# buffer's nets was estimated on wire loads, and the extracted wires can read
-# otherwise. Only buffers of this script (eco_clk_delay*) are taken out.
+# A unit that lies after its window at a corner loses the delay buffer in
+# front of it, one a round, where that brings it nearer its windows at both
+# corners: a buffer of an earlier round of this script (eco_clk_delay*), or
+# one of the clock tree step's own delay chains (clk_delay*), which stand
+# in front of each clock gate alone (9 to 13 BUFx2 in front of each west port
+# gate on run 36's top, which put the west port's registers 59.3 ps after the
+# top's mean once the rest were padded, in a trial). A buffer goes only where
+# it drives that unit's pin alone. Its step is taken as a delay buffer's (the
+# trials: 16.9 ps at SS and 9.5 ps at FF), until a removal is measured.
 proc eco_front_buffer {unit} {
   set inst [[ord::get_db_block] findInst $unit]
   set net [[$inst findITerm [eco_branch_pin $unit]] getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match eco_clk_delay* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set name [[$driver getInst] getName]
+  if {![string match eco_clk_delay* $name] && ![string match clk_delay* [lindex [split $name /] end]]} {
+    return ""
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
     return ""
   }
   return [$driver getInst]
 }
 proc eco_trim_rounds {level srams} {
   set removed 0
+  set steps {slow 16.9 fast 9.5}
   for {set round 0} {$round < 3} {incr round} {
     set count 0
-    dict for {unit times} [eco_units $level $srams] {
+    set before [eco_units $level $srams]
+    set trimmed {}
+    dict for {unit times} $before {
       set late 0
       foreach corner {slow fast} {
         if {[dict get $times ${corner}_max] > [lindex [eco_window $corner] 1] + 0.5} {
           set late 1
         }
       }
-      set buffer [expr {$late ? [eco_front_buffer $unit] : ""}]
+      if {!$late || [eco_outside $times $steps -1] > [eco_outside $times $steps 0] - 0.5} {
+        continue
+      }
+      set buffer [eco_front_buffer $unit]
       if {$buffer ne ""} {
         eco_say "late: $unit loses [$buffer getName]"
+        # Its wire reached the buffer: the net is routed again to the unit
         eco_remove_buffer $buffer
+        dict set trimmed $unit 1
         incr count
       }
     }
@@ -587,6 +702,14 @@ proc eco_trim_rounds {level srams} {
     if {!$count} {
       break
     }
+    set after [eco_units $level $srams]
+    foreach unit [dict keys $trimmed] {
+      foreach corner {slow fast} {
+        dict set steps $corner [expr {max(2.0, [dict get $before $unit $corner] - [dict get $after $unit $corner])}]
+      }
+    }
+    eco_say [format "%s trim round %d: %d buffers taken out, the last a step of %.1f ps at SS and %.1f ps at FF" \
+      $level $round $count [dict get $steps slow] [dict get $steps fast]]
   }
   return $removed
 }
@@ -612,9 +735,12 @@ if {!$eco_dry && $::env(ECO_CLOCK_BALANCE)} {
   # front of clk_tap_west_0_gates took u_ingress/_7016_ below it from 520 to
   # 557 ps at SS; fixed in eco_units.)
   incr eco_added [eco_pad_rounds tap $eco_srams]
+  # Branches that the taps' padding left late, then what each still lacks
+  incr eco_removed [eco_trim_rounds branch $eco_srams]
   incr eco_added [eco_pad_rounds branch $eco_srams]
 }
-eco_say "$eco_removed delay buffers of an earlier round taken out"
+eco_slew_rounds "after balancing"
+eco_say "$eco_removed delay buffers taken out of late branches"
 eco_say "$eco_added delay buffers in front of clock gates, taps and SRAMs"
 set eco_after [eco_summary "balanced" $eco_srams]
 eco_say "branch  count  slow: mean least most  fast: mean least most  routed slow fast"
