@@ -137,7 +137,14 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        ps apart at SS but 26.9 ps at FF, since a buffer right at a pin
        sharpens the edge into the partition, whose own first stages then
        speed up where its timing view does not show it
-       (runs/24_chain.rst). Still open.
+       (runs/24_chain.rst). On runs 35 and 38 the ECO pads an early pin
+       ahead of the repeater that drives its run net, so the pin keeps its
+       edge, and pads the top's registers into a window taken from the
+       partition's sinks read as the clock report reads them: the pins lie
+       within 8.2 ps at SS and 11.8 ps at FF, skew over both levels is
+       97.4 ps at SS and 96.7 ps at FF and insertion 592.6 ps (met, with
+       2.6 ps and 7.4 ps to spare; runs/25_chain.rst). Closed on runs 35
+       and 38.
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
@@ -193,7 +200,9 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        drawn along its straps) on runs 24 and 31: VDD 0.96%, VSS 1.30%;
        on runs 32 and 33: VDD 0.96%, VSS 1.21%. Top sign-off of run 36,
        tried again: VSS 3.37%, VDD 4.80% at the same nodes, and
-       ``make top-ir-spread`` VDD 0.97%, VSS 1.22%.
+       ``make top-ir-spread`` VDD 0.97%, VSS 1.22%; runs 37 and 38
+       (signoff 1.6d) read the same. On run 38 this is the top's only open
+       sign-off item.
        Open, as a fault of the command's model (signoff/pending).
    * - M1
      - Found by the message model: a hit passes a waiting header of its own

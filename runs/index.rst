@@ -421,6 +421,19 @@ have a typical view only. DRC is the router's own count.
      - 34,872
      - 5,460 of the top's own cells
 
+   * - 38
+     - ptc_top
+     - commit 0285c5f on run 35's views; run 36 up to its final stage
+     - final after the timing ECO (pins padded ahead of their run repeaters, window from the partition's sinks) and the threshold-voltage ECO (round 6 of 12, 158 swaps); sign-off FAIL in the chain on two pending rows that no longer failed; with them taken out, SIGNOFF OPEN (29 passed, IR open)
+     - +39.2 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - none
+     - the ECO's routing 0 on its first try
+     - 35,814
+     - 5,528 of the top's own cells
+
+
 Records
 -------
 
@@ -444,3 +457,4 @@ Records
    22_outline
    23_chain
    24_chain
+   25_chain

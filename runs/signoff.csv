@@ -21,16 +21,16 @@ ptc_top,bench_cycles,5477
 ptc_top,bench_hit_latency_max_cycles,9
 ptc_top,bench_hit_throughput_pct,100
 ptc_top,bench_mixed_hit_latency_max_cycles,9
-ptc_top,cell_area_um2,5459.54
+ptc_top,cell_area_um2,5528.21
 ptc_top,core_area_um2,127798
 ptc_top,die_area_um2,129379
 ptc_top,excepted_endpoints,8
 ptc_top,exceptions,4
-ptc_top,hold_slack_ns,-0.004685
+ptc_top,hold_slack_ns,0.003036
 ptc_top,max_delays_ns,1.176
 ptc_top,period_ns,1.176
-ptc_top,power_mw,180.655
-ptc_top,setup_slack_ns,0.037291
+ptc_top,power_mw,180.609
+ptc_top,setup_slack_ns,0.039229
 ptc_top,synth_cells,26728
 ptc_top,timed_endpoints,34740
-ptc_top,wire_length_um,372978
+ptc_top,wire_length_um,374211

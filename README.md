@@ -8,76 +8,74 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 36, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 38, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Status
 
-Closure on the frozen outlines is under way. The partition is signed off on
-them; the top is not. The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL
-freeze). The outlines follow from 54% partition utilization of the measured
-areas (doc/plan.rst, Sizes and margins): `ptc_host` is 342.738 x 54.54 um
-(18,693 um2) and `ptc_top` 440.424 x 293.76 um (129,379 um2), both inside the
-specification's die-area goals. `make signoff` builds both levels in one
-chain in dependency order: the partition through its ECO, its views, the top
-on those views through its timing and threshold-voltage ECOs, sign-off at
-both levels and the own checks.
+Closure on the frozen outlines is nearly done. The partition is signed off.
+The top passes every sign-off check but the IR drop, which stays open as a
+fault of the command, so the top and the instance are not signed off. The RTL
+is frozen at commit 53cb798 (doc/plan.rst, RTL freeze). The outlines follow
+from 54% partition utilization of the measured areas (doc/plan.rst, Sizes and
+margins): `ptc_host` is 342.738 x 54.54 um (18,693 um2) and `ptc_top`
+440.424 x 293.76 um (129,379 um2), both inside the specification's die-area
+goals. `make signoff` builds both levels in one chain in dependency order: the
+partition through its ECO, its views, the top on those views through its
+timing and threshold-voltage ECOs, sign-off at both levels and the own checks.
 
-The third chain on these outlines (runs 35 and 37, from the files of commit
-8267c29, runs/24_chain.rst) ran the top again from its timing ECO, which now
-balances the partition clock pins and the top's branches on the routed wires
-before its hold repair. It gave:
+The fourth chain on these outlines (runs 35 and 38, from the files of commit
+0285c5f, runs/25_chain.rst) ran the top again from its timing ECO. The ECO now
+delays an early partition clock pin ahead of the repeater that drives its run
+net, so the pin keeps its edge, and pads the top's registers into a window
+taken from the partition's sinks as the clock report reads them. It gave:
 
-- `ptc_host` (run 35, its ECO rebuilt bit for bit and signed off again):
-  SIGNOFF PASS, 28 checks passed, setup +7.4 ps and hold +1.5 ps, port
-  registers within 48.6 ps of the mean clock arrival (limit 58.8 ps).
-- `ptc_top` (run 37, on run 35's views): SIGNOFF FAIL. 25 checks passed,
-  drc, lvs, routing and levels among them: the port registers now lie within
-  58.8 ps of the top's mean clock arrival and the ECO's routing left no short
-  (run 36 failed both). It fails hold at FF on 10 scan-in pins of
-  `u_dir_cache` (-4.7 ps) and clock slew at TT on 8 register clock pins of
-  `u_dir_cache` (68.4 ps against 60), both new with this ECO, and IR is open
-  as a fault of the command (VSS 3.37%, VDD 4.80% against 2%, at the one
-  node where it draws each partition's current).
-- Own checks: the skew over both levels came down to 105.1 ps at SS and
-  104.3 ps at FF (run 36: 119.5 and 111.3; limit 100) and between the
-  partition clock pins to 18.5 ps at SS (limit 20) but 26.9 ps at FF;
-  insertion is 592.1 ps against 600 ps. Flat hold now misses between the
-  levels (`u_host0`'s outputs into the top, -24.4 ps at FF) and inside the
-  top (-19.3 ps at SS): a buffer right at `u_host0`'s clock pin sharpened the
-  edge into the partition, whose own first stages then got faster, which the
-  partition's timing view and so the ECO's session do not show. The IR sum
-  from the sign-off reports misses as before.
+- `ptc_host` (run 35, signed off again): SIGNOFF PASS, 28 checks passed,
+  setup +7.4 ps and hold +1.5 ps, port registers within 48.6 ps of the mean
+  clock arrival (limit 58.8 ps).
+- `ptc_top` (run 38, on run 35's views): SIGNOFF OPEN, 29 checks passed,
+  setup +39.2 ps and hold +3.0 ps; IR is open as a fault of the command (VSS
+  3.37%, VDD 4.80% against 2%, at the one node where it draws each
+  partition's current). The chain's own sign-off run read FAIL only on two
+  pending rows of run 37 under which nothing failed any more; with them taken
+  out, the whole sign-off run again on the same databases read OPEN.
+- Own checks: flat setup and hold met in both modes at SS and FF (hold at FF
+  +4.5 ps inside the partitions, +3.2 ps between the levels, +3.0 ps inside
+  the top); skew over both levels 97.4 ps at SS and 96.7 ps at FF, partition
+  clock pins within 8.2 and 11.8 ps, insertion 592.6 ps; hold buffers 7.90%
+  of the instance's cell area; SLVT 10.93% of cells. The IR sum over both
+  levels misses with sign-off's figure for the top (VDD 5.52%) and meets 3%
+  with `make top-ir-spread`'s (VDD 1.69%, VSS 1.79%).
 
-Run 36 (the second chain, runs/23_chain.rst) stays in the tables below where
-its figures are better; until the top passes, the last top on the earlier
-outlines (run 31, OPEN on IR alone) is the best signed-off state of that
-level. What is open is listed in `signoff/pending` and in runs/24_chain.rst
-with its figure and cause. Figures name the run or commit that made them;
-runs/ has the table and the records.
+What is still open is listed in `signoff/pending` and in runs/25_chain.rst
+with its figure and cause: the IR item, and the partition's hold margin at
+sign-off (+1.5 ps), which is under the 3 ps that its ECO keeps. Release 1.0
+(`signoff run --release` and `make signoff` from a clean checkout) has not
+been run. Figures name the run or commit that made them; runs/ has the table
+and the records.
 
 | Target | Specification | Frozen outlines | From |
 | --- | --- | --- | --- |
 | Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 35 |
-| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 36 |
+| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 38 |
 | Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.8% (50.5% without them) | `make area-vt`, run 35 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 36 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 38 |
 | Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 35, runs/excerpts/ptc_host_run35_signoff.txt |
 | Partition setup and hold, sign-off | 0 or better | setup +7.4 ps, hold +1.5 ps | run 35 |
 | Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 35 |
 | Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 35 |
-| Top sign-off (whole run) | SIGNOFF PASS | FAIL on slack (hold at FF) and clocks (slew at TT); IR open as a fault of the command (run 36: FAIL on clocks and routing) | run 37, runs/excerpts/ptc_top_run37_signoff.txt |
-| Top setup and hold, sign-off | 0 or better | hold -4.7 ps at FF, 10 scan-in endpoints (run 36: setup +24.1 ps, hold +1.2 ps) | run 37 |
-| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | port registers met; slew 68.4 ps at TT, 8 pins over (run 36: port registers 71.3 ps at SS, slew met) | run 37 |
-| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +6.8 ps inside the partitions, +24.1 ps inside the top, +315.1 ps between levels at SS | `make flat-timing`, runs 35 and 36 |
-| Flat hold across both levels | 0 or better | runs 35 and 37 miss: -24.4 ps at FF between levels (u_host0 to the top), -19.3 ps at SS inside the top; runs 35 and 36 met it (+4.5, +7.8, +2.9 ps at FF) | `make flat-timing`, runs 35 and 36, and 35 and 37 |
-| Clock insertion, both levels | at most 600 ps | 592.9 ps at SS (an SRAM of u_host2), 428.5 ps at FF | `make clock-report`, runs 35 and 36 |
-| Clock skew over both levels | at most 100 ps | 105.1 ps at SS, 104.3 ps at FF; partition clock pins within 18.5 ps at SS and 26.9 ps at FF (limit 20); runs 35 and 36: 119.5 and 111.3 ps, pins 33.2 ps | `make clock-report`, runs 35 and 37 |
-| Hold buffers | under 10% of cell area | partition 7.90%, top 7.91%, instance 7.90% | `make area-vt`, runs 35 and 36 |
-| SLVT share, whole instance | at most 32% of cells | 10.93% of cells | `make area-vt`, runs 35 and 36 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.80% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 35 and 36 |
+| Top sign-off (whole run) | SIGNOFF PASS | OPEN, 29 checks passed; IR open as a fault of the command (run 37: FAIL on hold at FF and clock slew at TT) | run 38, runs/excerpts/ptc_top_run38_signoff.txt |
+| Top setup and hold, sign-off | 0 or better | setup +39.2 ps, hold +3.0 ps at FF | run 38 |
+| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | met | run 38 |
+| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +6.8 ps inside the partitions, +25.0 ps inside the top, +329.2 ps between levels at SS | `make flat-timing`, runs 35 and 38 |
+| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +3.2 ps between levels, +3.0 ps inside the top; at SS +13.8, +50.5 and +8.9 ps | `make flat-timing`, runs 35 and 38 |
+| Clock insertion, both levels | at most 600 ps | 592.6 ps at SS (an SRAM of u_host2), 428.5 ps at FF | `make clock-report`, runs 35 and 38 |
+| Clock skew over both levels | at most 100 ps | 97.4 ps at SS, 96.7 ps at FF; partition clock pins within 8.2 ps at SS and 11.8 ps at FF (limit 20) | `make clock-report`, runs 35 and 38 |
+| Hold buffers | under 10% of cell area | partition 7.90%, top 7.93%, instance 7.90% | `make area-vt`, runs 35 and 38 |
+| SLVT share, whole instance | at most 32% of cells | 10.93% of cells | `make area-vt`, runs 35 and 38 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.80% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 35 and 38 |
 | Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,507 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 35 |
-| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,728 routed, 5,989 of them hold buffers | run 36 |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim`, runs 35 and 36 |
+| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,814 routed, 6,011 of them hold buffers | run 38 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim`, runs 35 and 38 |
 
 
 ### Earlier outlines (runs 30 and 31)
@@ -142,23 +140,24 @@ its estimate.
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
-- On the frozen outlines the skew over both levels still misses (105.1 ps
-  at SS against 100, run 37). The timing ECO now balances the branches and
-  the partition clock pins on the routed wires, but it reads a partition pin
-  through the partition's timing view, which does not show how the edge
-  that the top drives into the pin changes the partition's own first stages:
-  a buffer right at `u_host0`'s pin gave +3.7 ps at SS in flat timing where
-  the session read +26.8 ps, and left `u_host0`'s registers earliest, with
-  flat hold misses from its outputs into the top (-24.4 ps at FF) that the
-  top's sign-off does not see (runs/24_chain.rst).
-- The timing ECO's routing stops on pins without access point after some
-  passes (two tries of three in run 37) and starts again with those cells'
-  nets; each try costs 12 to 21 minutes. Its keep-out of vias inside the
-  partitions ended run 36's M6 shorts.
+- Skew over both levels is met on runs 35 and 38 with little to spare
+  (97.4 ps at SS against 100). The timing ECO's session reads a partition pin
+  through the partition's timing view, which ends at the pin, and read the
+  skew as 85.8 ps at SS; routed, the threshold-voltage ECO's flat probe read
+  100.4 ps before its swaps, which closed the rest (runs/25_chain.rst).
+- The partition's sign-off reads hold +1.5 ps at FF on input budgets, under
+  the 3 ps margin that its ECO keeps: the ECO times those inputs against the
+  reference register that its routed stage's SDC names, while sign-off picks
+  another register nearest the mean over three corners (signoff/pending).
+- The timing ECO's routing can stop on pins without access point and start
+  again with those cells' nets, at 12 to 21 minutes a try; the cells on
+  which run 37 stopped are now named ahead (`ECO_ROUTE_INSTS`), and run 38
+  routed on its first try.
 - The flow's final report times both corners in one session and reads hold
-  -2.76 ps on run 36 at the input `dev_req_valid`, where sign-off reads +1.2
-  ps at FF on the same path; setup agrees (+24.15 and +24.147 ps on the same
-  path).
+  -0.20 ps on run 38 where sign-off reads +3.0 ps at FF (run 36: -2.76 ps at
+  the input `dev_req_valid` against +1.2 ps on the same path); setup agrees
+  (+39.23 ps in both on run 38). The paths of run 38's final report were not
+  compared one by one.
 - Runs 30 and 31 on the earlier outlines were built on the partition's views
   from before its ECO, with two of the top's keys refreshed by hand
   (runs/21_rebuild.rst). `make signoff` now builds in dependency order, and
