@@ -11,55 +11,79 @@ that places the instance. The ports and what happens at them are in
 :doc:`interface`, and the design, its floorplan and its clocking are in
 :doc:`plan`.
 
-The figures come from the runs of record, partition run 35 and top run 36.
-Both were built by one ``make signoff`` chain from the files of commit
-2ab807c on 12 threads, the top on the views of that same partition, and each
-figure below names the run or check that gave it.
+The figures come from the runs of record, partition run 35 and top run 38,
+and each figure below names the run or check that gave it. Run 35 was built
+from the files of commit 2ab807c. Run 38 was built by ``make signoff`` from
+the files of commit 0285c5f on 12 threads, on the views of run 35, and the
+same chain signed run 35 off again with its earlier verdict. Only the top's
+timing ECO had changed, so run 38 keeps the layout of top run 36 up to its
+final stage and was built again from the timing ECO on. Figures of the
+floorplan that no check of run 38 measured again therefore still name run 36.
 
 Status
 ------
 
 The partition is signed off. The top is not, and neither is the instance.
+The top's sign-off of run 38 passes every check that applies to it but the
+static IR drop.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Partition, run 35
-     - Top, run 36
+     - Top, run 38
    * - Sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF FAIL, 26 checks passed, clocks and routing failed, IR open
+     - SIGNOFF OPEN, 29 checks passed, IR open
    * - Worst setup slack, SS
      - +7.4 ps
-     - +24.1 ps
+     - +39.2 ps
    * - Worst hold slack, FF
      - +1.5 ps
-     - +1.2 ps
+     - +3.0 ps
    * - Port registers from the mean clock arrival (at most 58.8 ps)
      - 48.6 ps at FF
-     - 71.3 ps at SS, 61 of 929 port registers over
+     - 36.2 ps at SS
    * - Clock slew at TT (at most 60 ps)
      - 51.8 ps
-     - 53.7 ps
+     - 53.0 ps
    * - Routing
      - no violation
-     - four M6 shorts at ``u_host0``
+     - no violation
    * - Static IR drop per rail (the level's share)
      - VDD 0.72%, VSS 0.57% (1%)
      - VDD 4.80%, VSS 3.37% (2%), open as a fault of the command
 
-The top's port registers see the clock up to 71.3 ps after their mean arrival
-at SS, worst ``u_ingress/s0_header[12]`` at 531.9 ps against a mean of
-460.6 ps, where sign-off allows 58.8 ps. At TT and FF they stay within 38.1 and
-18.6 ps. The routing item lists four M6 shorts between top nets and the
-``u_host0`` block just inside its east edge (x = 368.3 um, y = 248.4 to
-268.9 um), which the router of the top's timing ECO left after its last pass.
-The port-register skew comes from the routed tree: the top's east and middle
-branches reach their registers 35 to 45 ps before the padded west branches.
-Both causes are described in runs/23_chain.rst.
+The IR drop is held open as a fault of the command, because its drop run
+draws each partition's whole current at one node (see Power). The top's
+verdict comes from a second whole sign-off run on the databases of run 38.
+The run inside the chain read SIGNOFF FAIL, but only because two rows of
+``signoff/pending``, kept for a hold miss and a clock-slew miss of an earlier
+top, no longer had anything failing under them. The rows were removed before
+the second run.
 
-Flat timing across both levels on the extracted parasitics of runs 35 and 36
+The top's port registers see the clock at most 36.2 ps from their mean
+arrival at SS, worst ``u_ingress/s0_header[12]`` at 516.1 ps against a mean of
+479.8 ps. At TT and FF they stay within 15.3 and 12.6 ps.
+
+Two more items remain open. The partition's sign-off passes with +1.5 ps of
+hold at FF, under the 3 ps that the partition's timing ECO keeps, and the
+shortfall is listed in ``signoff/pending`` as ``host_hold_margin``. The worst
+paths are input budgets (``lookup_dir_base[21]`` to ``slot3_dir_base[21]``).
+The ECO's session counts input budgets from the reference register that the
+routed stage's constraints name, which was chosen on estimated wires. On the
+extracted partition that register is clocked 8.5 ps after the one that
+sign-off counts from at FF, so the ECO read these paths about 8.5 ps better
+than sign-off does. Sign-off passes on them, and flat timing reads the west
+inputs at +3.2 ps or more at FF in runs 35 and 38 (see Port budgets).
+Closing the margin means reading the constraints afresh on the extracted
+wires before the repair. That changes the partition's database and so its
+views, and the top would then be built again from its floorplan. Also,
+neither ``signoff run --release`` nor ``make signoff`` from a clean checkout
+has been run.
+
+Flat timing across both levels on the extracted parasitics of runs 35 and 38
 (``make flat-timing``) meets setup and hold in both modes at SS and FF:
 
 .. list-table::
@@ -71,21 +95,21 @@ Flat timing across both levels on the extracted parasitics of runs 35 and 36
      - Inside the top
    * - Setup at SS
      - +6.8
-     - +315.1
-     - +24.1
+     - +329.2
+     - +25.0
    * - Hold at FF
      - +4.5
-     - +7.8
-     - +2.9
+     - +3.2
+     - +3.0
    * - Hold at SS
      - +13.8
-     - +60.8
-     - +11.6
+     - +50.5
+     - +8.9
 
 Mode ``shift`` has the same hold figures, and its setup slack is at least
-1,163.9 ps. The clock report of the same runs misses the skew limit (see
-Clock), and the IR drop of both levels misses its limit as the sign-off
-reports give it (see Power).
+1,163.9 ps. The clock report of the same runs meets its limits (see Clock).
+Of the project's own checks on runs 35 and 38, only the IR drop of both
+levels fails, as the sign-off reports give it (see Power).
 
 Four instances in the switch
 ----------------------------
@@ -116,7 +140,7 @@ Placing the instance
 --------------------
 
 The instance is a hard macro of 440.424 by 293.76 um (129,379 um2 in run
-36). It is built to stand at R0, so that the device side faces west, and its
+38). It is built to stand at R0, so that the device side faces west, and its
 pins lie on the die boundary. Signals use M1 to M7, and M8 and M9 carry the
 supply mesh, which leaves no layer over the instance for the chip's wires. The
 M4 and M5 pins lie on tracks that start 0.012 um from the instance's origin
@@ -126,7 +150,7 @@ as it does for the partitions inside the top.
 
 Inside, the four partitions (342.738 by 54.54 um each) stand in one column at
 R0 with ``u_host0`` at the north. The channels between them are 10.74 to
-10.93 um wide (``make area-vt`` on run 36, against at most 12 um). The west
+10.93 um wide (``make area-vt`` on run 38, against at most 12 um). The west
 strip (25.92 um) holds the west port, the binding SRAM and the west
 stations, and the east strip (71.766 um) holds the east stations, the egress
 buffer, the walk arbiter, the directory-entry cache and the invalidation
@@ -151,7 +175,7 @@ east, and the fabric's AHB-Lite, the clock, reset and scan are to the south.
      - (25.92, 23.808)
 
 These origins follow from the floorplan settings of the top, and the
-floorplan of run 36 places the partitions there.
+floorplan of run 36, which run 38 keeps, places the partitions there.
 
 Pins
 ----
@@ -205,7 +229,7 @@ a name with ``*`` takes its bits from the highest to the lowest.
 
 Every west and east pin is 0.192 by 0.024 um, and every south pin 0.024 by
 0.192 um. The east pins stand 0.62 um apart and the west pins 1.94 um apart.
-The pin list that ``make handoff`` wrote from the layout of run 36 has these
+The pin list that ``make handoff`` wrote from the layout of run 38 has these
 spans and counts.
 
 The partition's intended pin order is the floorplan input
@@ -227,11 +251,21 @@ Each partition is built for an arrival of 200 ps at its clock pin and at most
 300 ps of its own insertion. The top's registers and SRAMs are balanced to the
 partitions' registers, and the SRAM clock pins hang on the register tree.
 
+The top's timing ECO balances the tree again on the routed wires. An early
+partition clock pin is delayed by buffers placed in front of the repeater
+that drives its run net, not at the pin itself, so the pin keeps the slew of
+its run net. In run 38 ``u_host0`` has one ``BUFx8`` in front of
+``clk_run_u_host0``, ``u_host1`` has two ``BUFx3`` in front of
+``clk_run_u_host1``, and the other two pins need none. A buffer right at a
+pin would drive it with a sharper edge and speed up the partition's own
+first stages, which the partition's timing view does not show (see What the
+partition's timing model leaves out).
+
 The instance's port budgets count from the mean clock arrival at its
 registers, not from ``clk``. The chip's registers that trade data with the
 instance should therefore be clocked at that mean arrival, which the chip's
 tree can take as the insertion delay of the ``clk`` pin. The clock report of
-runs 35 and 36 (``make clock-report``, mode ``func``, on the extracted
+runs 35 and 38 (``make clock-report``, mode ``func``, on the extracted
 parasitics of both levels) gives, in ps:
 
 .. list-table::
@@ -243,48 +277,49 @@ parasitics of both levels) gives, in ps:
      - Limit
    * - Mean arrival at the top's registers from ``clk``, which the port
        budgets count from
-     - 460.6
-     - 302.4
+     - 479.8
+     - 314.4
      -
    * - Latest arrival at a flop or SRAM clock pin (insertion)
-     - 592.9
+     - 592.6
      - 428.5
      - 600
    * - Skew over both levels
-     - 119.5
-     - 111.3
+     - 97.4
+     - 96.7
      - 100
    * - Spread of the four partition clock pins
-     - 33.2
-     - 30.3
+     - 8.2
+     - 11.8
      - 20 (share)
    * - Latest arrival at each of the four partition clock pins
-     - 246.0 to 281.2
-     - 173.7 to 205.9
+     - 273.9 to 282.8
+     - 193.3 to 205.9
      - 200 (budget)
    * - Insertion inside each partition, from its clock pin to its latest
        sink
-     - 304.5 to 311.7
+     - 304.4 to 311.7
      - 219.2 to 222.6
      - 300 (budget)
 
-Top sign-off of run 36 counts the port budgets from the same mean arrival,
-460.6 ps at SS and 302.4 ps at FF. Skew is taken on each sink's arrival
+Top sign-off of run 38 counts the port budgets from the same mean arrival,
+479.8 ps at SS and 314.4 ps at FF. Skew is taken on each sink's arrival
 without the OCV derates, which is the mean of its early and late arrival.
 
-Insertion meets the limit of 600 ps, with 7.1 ps to spare at SS at way 0's
-data SRAM of ``u_host2``. The skew over both levels misses the limit of
-100 ps at both corners. At SS it runs from the top's earliest register
-(``u_walk_arbiter/rr_mask[1]``, 432.7 ps) to that same SRAM (552.2 ps), and at
-FF from the same register to ``u_host2/u_lookup/valid_bits[975]``. The
-partition clock pins also miss their share. They are 33.2 ps apart at SS,
-against the 20 ps that the plan gives them out of the 100 ps, and reach the
-two southern copies latest (``u_host2`` at 262.4 ps and ``u_host3`` at
-256.2 ps, mean arrival at SS). The 200 ps at the pins and the 300 ps inside a
-partition are the plan's split of the 600 ps, and both are exceeded at SS, by
-up to 81.2 ps and 11.7 ps. In runs 35 and 36 the instance therefore meets
-the specification's insertion limit but misses its skew limit, and the chip
-team should balance to the figures above rather than to the budgets.
+Insertion meets the limit of 600 ps, with 7.4 ps to spare at SS at way 0's
+data SRAM of ``u_host2``. The skew over both levels meets the limit of
+100 ps at both corners, with 2.6 ps to spare at SS and 3.3 ps at FF. At SS it
+runs from the top's earliest register (``u_egress/queue[3][123]``, 454.6 ps)
+to that same SRAM (552.0 ps), and at FF from the same register to
+``u_host2/u_lookup/valid_bits[975]``. The partition clock pins are 8.2 ps
+apart at SS and 11.8 ps at FF, within the 20 ps that the plan gives them out
+of the 100 ps. At SS ``u_host3`` is reached first (255.5 ps, mean arrival)
+and ``u_host1`` last (263.7 ps). The 200 ps at the pins and the 300 ps inside
+a partition are the plan's split of the 600 ps, and both are exceeded at SS,
+by up to 82.8 ps and 11.7 ps. In runs 35 and 38 the instance therefore meets
+the specification's insertion and skew limits, both with little to spare,
+and the chip team should balance to the figures above rather than to the
+budgets.
 
 A chip register that is clocked away from the mean arrival moves the budget
 by the same amount. For example, a register that drives ``dev_req_header``
@@ -341,8 +376,8 @@ first one with ``rst_n`` low. The reason is in the register block:
 
 The master's ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` must be defined
 from the first edge, as they are while the master is in reset. A reset of a
-running instance has no such gap. The four-state simulation of the chain that
-made runs 35 and 36 (``make four-state``, on the synthesized netlists) saw
+running instance has no such gap. The four-state simulation in the chain that
+made run 38 (``make four-state``, on the synthesized netlists) saw
 ``ahb_hreadyout`` known from the second edge, ``ahb_hresp`` from the third
 and the other valid and ready outputs from the first.
 
@@ -358,7 +393,7 @@ scan test holds ``rst_n`` high. Every scan flop of the kit inverts its scan
 input, so a chain inverts once for each flop it passes.
 
 The shift simulation through every chain of the final netlists of runs 35
-and 36 (``make scan-sim``) passed at both levels, with these chains:
+and 38 (``make scan-sim``) passed at both levels, with these chains:
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +464,13 @@ third VSS strap, and along a strap VDD starts 25 um and VSS 50 um above its
 south end. A bump is taken as a 16 um pad, so it feeds its strap over
 16 um. The positions are written from the built grid by
 ``flow/scripts/top_bumps.tcl`` (``make top-bumps``) and are the sources of
-the top's sign-off of static IR drop. In the floorplan of run 36, VDD has 66
-bumps on 11 straps from x = 9.68 um, with centres from y = 26.07 um, and VSS
-has 55 on 11 straps from x = 28.08 um, with centres from y = 51.07 um. The
-chain checked these against the sign-off configurations before either level
-was signed off. The chip's bumps must feed the instance at these positions or
-more densely, or the drop below is not what the chip gets.
+the top's sign-off of static IR drop. In the floorplan of run 36, which run
+38 keeps, VDD has 66 bumps on 11 straps from x = 9.68 um, with centres from
+y = 26.07 um, and VSS has 55 on 11 straps from x = 28.08 um, with centres
+from y = 51.07 um. The chain that made run 38 checked these against the
+sign-off configurations before either level was signed off. The chip's bumps
+must feed the instance at these positions or more densely, or the drop below
+is not what the chip gets.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since their drops add. The partition has 1%, measured with its M6 straps fed
@@ -457,16 +493,17 @@ along its straps and stands in for it.
      - 0.72
      - 0.57
      - 1
-   * - Top, whole partition current at one node (top sign-off, run 36)
+   * - Top, whole partition current at one node (top sign-off, run 38)
      - 4.80
      - 3.37
      - 2
    * - Top, current spread along the partitions' straps (``make
-       top-ir-spread``, run 36)
+       top-ir-spread``, run 38)
      - 0.97
      - 1.22
      - 2
-   * - Both levels, from the two sign-off reports (``make ir-sum``)
+   * - Both levels, from the two sign-off reports (``make ir-sum``, runs 35
+       and 38)
      - 5.52
      - 3.94
      - 3
@@ -477,14 +514,14 @@ along its straps and stands in for it.
 
 Added as the two sign-off reports give them, the levels drop 5.52% on VDD and
 3.94% on VSS, over the limit of 3% on both rails, and ``make ir-sum`` fails on
-runs 35 and 36. The top's share in that sum is the command's figure, which
+runs 35 and 38. The top's share in that sum is the command's figure, which
 misses its own 2% on both rails. With the spread figure in its place, the
 levels add to 1.69% and 1.79%, within 3%. That sum is our addition of the two
 figures, and no check of the sign-off command has passed on it, so the
-instance's IR drop is not signed off. The worst points of the spread run are
-in ``u_host1`` (VDD, 6.77 mV) and ``u_host3`` (VSS, 8.53 mV).
+instance's IR drop is not signed off. The worst points of the spread run on
+run 38 are in ``u_host1`` (VDD, 6.77 mV) and ``u_host3`` (VSS, 8.53 mV).
 
-Sign-off gives 180.5 mW for the instance (top run 36, on the workload test at
+Sign-off gives 180.6 mW for the instance (top run 38, on the workload test at
 TT in mode ``func``), with each partition counted at the 39.8 mW of partition
 run 35. The SRAMs have only the power that their Liberty and the stated
 macro figures give, so the power and IR figures are estimates.
@@ -522,9 +559,9 @@ pin to its register. The hold budget is 0 in both directions. An input may
 change from the mean clock arrival on, and an output changes no earlier than
 that, so the chip meets hold with its own wires and skew. Inputs are timed as
 driven by a BUFx2_ASAP7_75t_R and outputs as loaded with 10 fF. A weaker
-driver or a larger load needs its own check. Note that in run 36 some of the
-top's port registers are clocked up to 71.3 ps after the mean at SS (see
-Status), and sign-off fails on that.
+driver or a larger load needs its own check. Note that the top's port
+registers do not all see the clock at the mean arrival. In run 38 they lie
+within 36.2 ps of it at SS (see Status).
 
 The partition's budgets are internal to the instance, but they are what lets
 one partition netlist serve in all four places. Every partition port meets a
@@ -562,7 +599,7 @@ group of partition ports it gives the worst flat slack across the edge on
 extracted parasitics of both levels (setup at SS, hold at FF, in both modes)
 beside the worst slack that the partition's own sign-off leaves against its
 budget for the same ports. It fails on any negative flat slack, and it
-passed in both modes on runs 35 and 36:
+passed in both modes on runs 35 and 38:
 
 .. list-table::
    :header-rows: 1
@@ -573,64 +610,65 @@ passed in both modes on runs 35 and 36:
      - Flat hold, FF, worst copy
      - Partition sign-off, FF
    * - Inputs from the west stations
-     - 544.5 (``u_host1``)
+     - 576.2 (``u_host2``)
      - 608.5
-     - 10.2 (``u_host0``)
+     - 3.2 (``u_host0``)
      - 1.5
    * - Outputs to the east stations
-     - 731.1 (``u_host2``)
+     - 742.6 (``u_host2``)
      - 684.1
-     - 29.0 (``u_host0``)
+     - 23.4 (``u_host0``)
      - 15.9
    * - Walk inputs
-     - 693.7 (``u_host0``)
+     - 683.7 (``u_host0``)
      - 746.6
-     - 7.8 (``u_host3``)
+     - 6.0 (``u_host3``)
      - 11.5
    * - Walk outputs
-     - 756.0 (``u_host2``)
+     - 767.1 (``u_host2``)
      - 734.2
-     - 29.7 (``u_host0``)
+     - 23.6 (``u_host0``)
      - 16.1
    * - Invalidation output (``inv_done``)
-     - 830.2 (``u_host2``)
+     - 820.0 (``u_host1``)
      - 765.7
-     - 37.2 (``u_host0``)
+     - 46.2 (``u_host0``)
      - 23.3
    * - Scan inputs
-     - 559.3 (``u_host0``)
+     - 557.0 (``u_host0``)
      - 759.2
-     - 47.5 (``u_host2``)
+     - 50.6 (``u_host0``)
      - 25.6
    * - Scan outputs
-     - 315.1 (``u_host3``)
+     - 329.2 (``u_host3``)
      - 671.8
-     - 47.5 (``u_host1``)
+     - 64.9 (``u_host1``)
      - 19.4
    * - Reset input
-     - 323.1 (``u_host2``)
+     - 353.9 (``u_host2``)
      - 453.1
-     - 18.2 (``u_host0``)
+     - 4.8 (``u_host3``)
      - 27.2
 
 Flat slack is positive for every group of every copy, so the one partition
 netlist meets timing in all four places. The budgets themselves are not kept
 everywhere. Where the worst copy's flat slack is below the partition's own
 margin, the top uses more than its share of the budget for those ports. For
-setup at SS that is 63.9 ps on the west inputs, 52.9 ps on the walk inputs,
-199.9 and 356.8 ps on the scan inputs and outputs, and 130.0 ps on the reset.
-For hold at FF it is 3.7 ps on the walk inputs of ``u_host3`` and 9.1 ps on
-the reset. Mode ``shift`` gives the same differences, with setup slack over
-9 ns. The worst scan output is ``u_host3``'s, whose chains end at the
-instance's ``scan_out`` pins.
+setup at SS that is 32.3 ps on the west inputs, 62.9 ps on the walk inputs,
+202.2 and 342.6 ps on the scan inputs and outputs, and 99.2 ps on the reset.
+For hold at FF it is 5.5 ps on the walk inputs and 22.4 ps on the reset,
+both at ``u_host3``. Mode ``shift`` gives the same differences, with setup
+slack over 9 ns. The worst scan output is ``u_host3``'s, whose chains end at
+the instance's ``scan_out`` pins.
 
-The partition clock pins were reached at 229.2 to 262.4 ps at SS (mean of
-early and late) and 162.2 to 192.4 ps at FF, against the 200 ps the partition
-is built for. Since the partition's budgets count from its own registers, an
-arrival away from 200 ps costs no budget as long as the top's branches are
-balanced to the partitions' registers. It only moves the insertion, and the
-limit of 600 ps bounds that. In runs 35 and 36 the branches are not balanced
-that well (see Clock).
+In runs 35 and 38 the partition clock pins were reached at 255.5 to 263.7 ps
+at SS (mean of early and late) and 180.8 to 192.6 ps at FF, against the
+200 ps the partition is built for. Since the partition's budgets count from
+its own registers, an arrival away from 200 ps costs no budget as long as the
+top's branches are balanced to the partitions' registers. It only moves the
+insertion, and the limit of 600 ps bounds that. In runs 35 and 38 the
+branches are balanced closely enough to meet the skew limit, with 2.6 ps to
+spare at SS (see Clock).
 
 What the partition's timing model leaves out
 --------------------------------------------
@@ -647,8 +685,15 @@ partition's netlist at the top and are handed off with it. They leave out:
   the partition's tree, and the mean arrival at its registers from the clock
   pin is written beside the views for the top's tree to balance against
   (223.5 ps at SS and 146.7 ps at FF beside the views of run 35). Flat timing
-  of runs 35 and 36 reads 238.3 to 245.3 ps at SS and 154.0 to 157.3 ps at FF
+  of runs 35 and 38 reads 238.2 to 245.3 ps at SS and 154.0 to 157.3 ps at FF
   for the same figure, depending on the copy.
+- How the partition's own first stages respond to the edge at its clock pin.
+  In run 37 a buffer right at ``u_host0/clk`` drove the pin with a sharper
+  edge, and flat timing read the partition's first stages 23 ps faster at SS
+  than the top's timing ECO had read them through the view
+  (runs/24_chain.rst). The top now pads an early pin in front of the
+  repeater that drives its run net, so that the pin keeps the run net's edge
+  (see Clock).
 - On-chip variation of the partition's own tree. A view carries one delay
   for each arc, so the early and late derates that flat timing applies to the
   launch and capture branches inside the partition are missing. Flat hold
@@ -662,13 +707,14 @@ partition's netlist at the top and are handed off with it. They leave out:
 
 ``make budget-contexts`` also times the top alone on the views and compares
 each partition pin with flat timing. Over the 1,764 pins that both time on
-runs 35 and 36, the view's setup slack at SS less the flat one ran from
--41.5 ps (``u_host3/scan_out[1]``) to +92.9 ps (``u_host0/scan_in[7]``), and
+runs 35 and 38, the view's setup slack at SS less the flat one ran from
+-35.0 ps (``u_host3/scan_out[1]``) to +92.9 ps (``u_host0/scan_in[7]``), and
 its hold slack at FF less the flat one from -5.6 ps (``u_host0/scan_in[5]``)
-to +38.0 ps (``u_host3/scan_out[1]``). A positive figure means that the view
-is the more optimistic. At the worst hold pins of each copy the view was 17.1
-to 21.7 ps more optimistic than flat timing, more than the 16 ps that the
-ECO allows for, and flat hold met all the same.
+to +36.1 ps (``u_host3/scan_out[1]``). A positive figure means that the view
+is the more optimistic. At the two worst hold pins of each copy, one input
+and one output, the view was 15.5 to 20.4 ps more optimistic than flat
+timing. That is more than the 16 ps that the ECO allows for at all of them
+but ``u_host1/lookup_header[3]``, and flat hold met all the same.
 
 Memory side
 -----------
@@ -743,14 +789,18 @@ that sign-off timed, taken from its run folders under ``build/signoff``.
        with the commit and both levels' sign-off verdicts
      - ``make handoff`` (``mk/release.mk``)
 
-The chain that made runs 35 and 36 ended with ``make handoff``, which wrote
-36 files. Its manifest names the runs as "runs 35 and 36" and gives the
-verdicts as PASS for ``ptc_host`` and FAIL for ``ptc_top``, so the set is the
-one to integrate with but not a signed-off release. The manifest gives the
-commit as 2ab807c-dirty, because the working copy held edits made after the
-build stages had run. None of them touched the committed constraints. The two
-pin orders had just been written again from runs 35 and 36 by ``make
-handoff-pins``, and only their first line, which names the runs, changed.
+The chain that made run 38 ended with ``make handoff``, which wrote 36 files.
+Its manifest names the runs as "runs 35 and 38" and gives the verdicts as
+PASS for ``ptc_host`` and FAIL for ``ptc_top``. The FAIL is that of the
+top's sign-off inside the chain, which failed only on the two pending rows
+with nothing failing under them (see Status), and the top's verdict
+on the same databases is now SIGNOFF OPEN. Either way the set is the one to
+integrate with but not a signed-off release. The manifest gives the commit
+as 0285c5f-dirty, because the working copy held edits made after the build
+stages had run. None of them touched the committed constraints, whose sha1
+in the manifest match the files of commit 0285c5f. The two pin orders had
+just been written again from runs 35 and 38 by ``make handoff-pins``, and
+only their first line, which names the runs, changed.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the registers. They take it from the signoff command's Tcl

@@ -224,12 +224,17 @@ Still open
 - The partition's sign-off hold margin stays +1.5 ps at FF, under the 3 ps
   that its ECO keeps (``host_hold_margin`` in ``signoff/pending``). The worst
   paths are input budgets (``lookup_dir_base[21]`` to ``slot3_dir_base[21]``).
-  The partition's ECO times them against the reference register that
-  ``5_route.sdc`` names (``u_park_buffer/slot_header[726]``), while the
-  constraints read afresh at its end name ``u_miss_file/keys[21]`` and
-  sign-off, over three corners, ``u_walker/payload[90]``: each is the register
-  nearest the mean, at a different arrival. Closing it changes the partition's
-  database and so the views, and the top must be built again from its
-  floorplan; not run in this chain.
+  The ECO's session reads ``5_route.sdc``, whose input delays count from
+  ``u_park_buffer/slot_header[726]``, the register nearest the mean on the
+  routed stage's estimated wires. On the extracted partition it arrives at
+  155.3 ps at FF against a mean of 146.7 ps, while the constraints read
+  afresh at the end of the ECO name ``u_miss_file/keys[21]`` (145.5 ps) and
+  sign-off ``u_walker/payload[90]`` (146.8 ps), so the ECO read these paths
+  about 8.5 ps better than sign-off does. The fix is to read the
+  constraints afresh on the extracted wires before repair, at both levels
+  (the top's session also counted from its routed stage's register, 18.6 ps
+  before its mean once balanced). That changes the partition's database and
+  so its views, and the top must then be built again from its floorplan; not
+  run in this chain.
 - ``signoff run --release`` and ``make signoff`` from a clean checkout were
   not run.

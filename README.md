@@ -146,9 +146,12 @@ its estimate.
   skew as 85.8 ps at SS; routed, the threshold-voltage ECO's flat probe read
   100.4 ps before its swaps, which closed the rest (runs/25_chain.rst).
 - The partition's sign-off reads hold +1.5 ps at FF on input budgets, under
-  the 3 ps margin that its ECO keeps: the ECO times those inputs against the
-  reference register that its routed stage's SDC names, while sign-off picks
-  another register nearest the mean over three corners (signoff/pending).
+  the 3 ps margin that its ECO keeps. The ECO times those inputs against the
+  reference register that its routed stage's SDC names, which on the
+  extracted wires arrives 8.5 ps after the mean at FF, while sign-off counts
+  from a register at the mean (signoff/pending). Reading the constraints
+  afresh before repair will change the partition, so both levels must be
+  built again.
 - The timing ECO's routing can stop on pins without access point and start
   again with those cells' nets, at 12 to 21 minutes a try; the cells on
   which run 37 stopped are now named ahead (`ECO_ROUTE_INSTS`), and run 38
