@@ -236,5 +236,13 @@ Still open
   before its mean once balanced). That changes the partition's database and
   so its views, and the top must then be built again from its floorplan; not
   run in this chain.
-- ``signoff run --release`` and ``make signoff`` from a clean checkout were
-  not run.
+- ``make signoff`` from a clean checkout was not run. ``signoff run
+  --release`` was run on the databases of runs 35 and 38 from this checkout
+  (not a release commit, nor a clean-checkout build), each with its own
+  ``--out`` (runs/excerpts/release_bars_run35_38.txt)::
+
+      SIGNOFF PASS ptc_host: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      SIGNOFF FAIL ptc_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+  At the release bars nothing may be open, so the IR item under its
+  ``tool:`` row fails the top.

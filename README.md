@@ -48,9 +48,11 @@ taken from the partition's sinks as the clock report reads them. It gave:
 
 What is still open is listed in `signoff/pending` and in runs/25_chain.rst
 with its figure and cause: the IR item, and the partition's hold margin at
-sign-off (+1.5 ps), which is under the 3 ps that its ECO keeps. Release 1.0
-(`signoff run --release` and `make signoff` from a clean checkout) has not
-been run. Figures name the run or commit that made them; runs/ has the table
+sign-off (+1.5 ps), which is under the 3 ps that its ECO keeps. At the
+release bars (`signoff run --release` on the databases of runs 35 and 38,
+not yet a release) the partition reads SIGNOFF PASS and the top SIGNOFF
+FAIL on the IR item alone, since nothing may be open there. Release 1.0 and
+`make signoff` from a clean checkout have not been run. Figures name the run or commit that made them; runs/ has the table
 and the records.
 
 | Target | Specification | Frozen outlines | From |
