@@ -79,9 +79,12 @@ than sign-off does. Sign-off passes on them, and flat timing reads the west
 inputs at +3.2 ps or more at FF in runs 35 and 38 (see Port budgets).
 Closing the margin means reading the constraints afresh on the extracted
 wires before the repair. That changes the partition's database and so its
-views, and the top would then be built again from its floorplan. Also,
-neither ``signoff run --release`` nor ``make signoff`` from a clean checkout
-has been run.
+views, and the top would then be built again from its floorplan.
+
+At the release bars, where nothing may stay open, the partition reads
+SIGNOFF PASS and the top SIGNOFF FAIL on the IR item alone (``signoff run
+--release`` on the databases of runs 35 and 38). ``make signoff`` from a
+clean checkout has not been run.
 
 Flat timing across both levels on the extracted parasitics of runs 35 and 38
 (``make flat-timing``) meets setup and hold in both modes at SS and FF:
