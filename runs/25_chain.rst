@@ -233,9 +233,15 @@ Still open
   about 8.5 ps better than sign-off does. The fix is to read the
   constraints afresh on the extracted wires before repair, at both levels
   (the top's session also counted from its routed stage's register, 18.6 ps
-  before its mean once balanced). That changes the partition's database and
-  so its views, and the top must then be built again from its floorplan; not
-  run in this chain.
+  before its mean once balanced). After this chain the partition's ECO was
+  given that (``ECO_FRESH_CONSTRAINTS`` in its configuration). A session
+  that stops after repair, on run 35's routed partition, read hold -1.91 ps
+  before repair (+1.92 ps with ``5_route.sdc``) and +8.12 ps after, with 39
+  hold buffers (run 35: 63), counting from ``u_remap/result_header[42]``.
+  The change makes a new partition database and so new views, and the top
+  must then be built again from its floorplan; neither was run. The top's
+  ECO keeps ``5_route.sdc``, since its clock balancing moves the mean after
+  the constraints would be read.
 - ``make signoff`` from a clean checkout was not run. ``signoff run
   --release`` was run on the databases of runs 35 and 38 from this checkout
   (not a release commit, nor a clean-checkout build), each with its own

@@ -148,6 +148,11 @@ export POST_FINAL_REPORT_TCL = $(HOST_ROOT)/flow/scripts/host_final.tcl
 # hold inside a partition 4 to 6 ps worse than the partition alone.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
+# The constraints read afresh on the extracted wires before repair
+# (flow/scripts/eco_timing.tcl). Run 35's ECO counted input budgets from
+# 5_route.sdc's reference register, 8.5 ps after the mean at FF, and its
+# sign-off read hold +1.5 ps against this 8 ps margin.
+export ECO_FRESH_CONSTRAINTS = 1
 # Every output leaves through a buffer and every input meets one first
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # Setup is repaired by sizing alone. Run 23 let the repair clone a buffer,

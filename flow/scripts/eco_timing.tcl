@@ -7,9 +7,16 @@
 # routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set fresh [expr {[info exists ::env(ECO_FRESH_CONSTRAINTS)] && $::env(ECO_FRESH_CONSTRAINTS)}]
+if {$fresh} {
+  set channel [open $::env(RESULTS_DIR)/6_eco_none.sdc w]
+  close $channel
+  load_design 5_route.odb 6_eco_none.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires, at every corner
 # They are read, not extracted here: extract_parasitics drops the router's
@@ -18,6 +25,19 @@ set_propagated_clock [all_clocks]
 # make rule, since the ECO writes 6_final.spef again.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+
+# With ECO_FRESH_CONSTRAINTS, the committed constraints are read here, on the
+# extracted wires, as sign-off reads them. 5_route.sdc counts the port budgets
+# from the register that was nearest the mean on the routed stage's estimated
+# wires: on run 35's partition it arrives 8.5 ps after the mean at FF, so the
+# repair read the input paths that much better than sign-off, which gave
+# +1.5 ps of hold against the ECO's 8 ps margin.
+if {$fresh} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_CONSTRAINTS)
+  source_env_var_if_exists ECO_FLOW_CONSTRAINTS_TCL
+  set_propagated_clock [all_clocks]
 }
 
 # Cells as routed

@@ -151,9 +151,12 @@ its estimate.
   the 3 ps margin that its ECO keeps. The ECO times those inputs against the
   reference register that its routed stage's SDC names, which on the
   extracted wires arrives 8.5 ps after the mean at FF, while sign-off counts
-  from a register at the mean (signoff/pending). Reading the constraints
-  afresh before repair will change the partition, so both levels must be
-  built again.
+  from a register at the mean (signoff/pending). The partition's ECO now
+  reads the constraints afresh on the extracted wires before repair
+  (`ECO_FRESH_CONSTRAINTS`); a trial session on run 35's partition read
+  -1.91 ps before repair and +8.12 ps after, but this changes the partition,
+  so `make signoff` at this commit builds the partition's ECO and the top
+  from its floorplan again, which has not been run.
 - The timing ECO's routing can stop on pins without access point and start
   again with those cells' nets, at 12 to 21 minutes a try; the cells on
   which run 37 stopped are now named ahead (`ECO_ROUTE_INSTS`), and run 38
