@@ -238,10 +238,43 @@ Still open
   that stops after repair, on run 35's routed partition, read hold -1.91 ps
   before repair (+1.92 ps with ``5_route.sdc``) and +8.12 ps after, with 39
   hold buffers (run 35: 63), counting from ``u_remap/result_header[42]``.
-  The change makes a new partition database and so new views, and the top
-  must then be built again from its floorplan; neither was run. The top's
-  ECO keeps ``5_route.sdc``, since its clock balancing moves the mean after
-  the constraints would be read.
+  The top's ECO keeps ``5_route.sdc``, since its clock balancing moves the
+  mean after the constraints would be read.
+
+Partition, run 39
+-----------------
+
+With that change (commit 0fad9c9) the partition's timing ECO was run again
+on run 35's routed partition, in a build folder of its own so that the
+databases of runs 35 and 38 stay as signed off, and the partition signed off
+there (``-j 12 --record``, 6 minutes;
+runs/excerpts/ptc_host_run39_signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Run 35
+     - Run 39
+   * - ECO session: hold before repair, after
+     - +1.92, +8.12 ps (``5_route.sdc``)
+     - -1.91, +8.12 ps (constraints read afresh)
+   * - Hold buffers added by the ECO
+     - 63
+     - 39
+   * - ECO routing
+     - 0 after 6 passes
+     - 0 on the first try
+   * - Sign-off
+     - SIGNOFF PASS, setup +7.4 ps, hold +1.5 ps
+     - SIGNOFF PASS, setup +7.8 ps, hold +8.1 ps
+
+The worst hold path at sign-off is now an output (``u_remap/result_header[100]``
+to ``result_header[100]``, +8.1 ps at FF), so the 3 ps that the ECO keeps is
+met at sign-off. The top has not been built on run 39's views. Since they
+differ from run 35's, ``make signoff`` at this commit builds the partition's
+ECO again and the top from its floorplan, which was not run here: the
+databases of record stay runs 35 and 38.
 - ``make signoff`` from a clean checkout was not run. ``signoff run
   --release`` was run on the databases of runs 35 and 38 from this checkout
   (not a release commit, nor a clean-checkout build), each with its own

@@ -432,7 +432,17 @@ have a typical view only. DRC is the router's own count.
      - the ECO's routing 0 on its first try
      - 35,814
      - 5,528 of the top's own cells
-
+   * - 39
+     - ptc_host
+     - commit 0fad9c9 (constraints read afresh before the ECO's repair), from run 35's routed partition, in a build folder of its own
+     - final after the timing ECO; SIGNOFF PASS (the top not yet built on it)
+     - +7.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - none
+     - the ECO's routing 0 on its first try
+     - 40,491 instances other than fill, decap and taps (run 35 counted alike: 40,515)
+     - 5,676
 
 Records
 -------

@@ -48,7 +48,9 @@ taken from the partition's sinks as the clock report reads them. It gave:
 
 What is still open is listed in `signoff/pending` and in runs/25_chain.rst
 with its figure and cause: the IR item, and the partition's hold margin at
-sign-off (+1.5 ps), which is under the 3 ps that its ECO keeps. At the
+sign-off (+1.5 ps on run 35), which is under the 3 ps that its ECO keeps. The
+partition's ECO at this commit closes that margin (run 39: SIGNOFF PASS, hold
++8.1 ps), but the top has not yet been built on it. At the
 release bars (`signoff run --release` on the databases of runs 35 and 38,
 not yet a release) the partition reads SIGNOFF PASS and the top SIGNOFF
 FAIL on the IR item alone, since nothing may be open there. Release 1.0 and
@@ -153,10 +155,10 @@ its estimate.
   extracted wires arrives 8.5 ps after the mean at FF, while sign-off counts
   from a register at the mean (signoff/pending). The partition's ECO now
   reads the constraints afresh on the extracted wires before repair
-  (`ECO_FRESH_CONSTRAINTS`); a trial session on run 35's partition read
-  -1.91 ps before repair and +8.12 ps after, but this changes the partition,
-  so `make signoff` at this commit builds the partition's ECO and the top
-  from its floorplan again, which has not been run.
+  (`ECO_FRESH_CONSTRAINTS`): run 39, that ECO on run 35's routed partition,
+  signs off with hold +8.1 ps (runs/25_chain.rst). The top has not been built
+  on run 39's views, so `make signoff` at this commit builds the partition's
+  ECO and the top from its floorplan again, which has not been run.
 - The timing ECO's routing can stop on pins without access point and start
   again with those cells' nets, at 12 to 21 minutes a try; the cells on
   which run 37 stopped are now named ahead (`ECO_ROUTE_INSTS`), and run 38
