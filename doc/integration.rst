@@ -77,9 +77,11 @@ extracted partition that register is clocked 8.5 ps after the one that
 sign-off counts from at FF, so the ECO read these paths about 8.5 ps better
 than sign-off does. Sign-off passes on them, and flat timing reads the west
 inputs at +3.2 ps or more at FF in runs 35 and 38 (see Port budgets).
-Closing the margin means reading the constraints afresh on the extracted
-wires before the repair. That changes the partition's database and so its
-views, and the top would then be built again from its floorplan.
+The partition's ECO now reads the constraints afresh on the extracted
+wires before the repair, and run 39, that ECO on run 35's routed partition,
+signs off with +8.1 ps of hold. Its database and so its views differ from
+run 35's, and the top has not yet been built on them, so these notes stay on
+runs 35 and 38.
 
 At the release bars, where nothing may stay open, the partition reads
 SIGNOFF PASS and the top SIGNOFF FAIL on the IR item alone (``signoff run
