@@ -66,9 +66,10 @@ HANDOFF_LOGS := build/handoff_logs
 handoff_copy = cp $(1) $(handoff_stage)/$(2) && \
   printf '%s\t%s\t%s\t%s\n' "$(2)" "$(3)" "$(1)" "$(4)" >> $(handoff_stage)/sources.tsv
 
-# The commit, marked -dirty when a tracked file differs from it or an untracked one is there
+# The commit, marked -dirty when a tracked file differs from it or an untracked one is there;
+# runs/signoff.csv is left out, since make signoff's own sign-off runs (--record) rewrite it
 handoff_commit = commit=$$(git rev-parse --short HEAD) || exit 1; \
-  git diff --quiet HEAD -- && [ -z "$$(git ls-files --others --exclude-standard)" ] || commit=$$commit-dirty
+  git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' && [ -z "$$(git ls-files --others --exclude-standard)" ] || commit=$$commit-dirty
 
 handoff:
 	@status=0; missing=0; \
