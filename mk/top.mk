@@ -233,16 +233,6 @@ $(TOP_BUILD)/swap.done: $(TOP_BUILD)/swap.sha1 $(TOP_BUILD)/eco.done
 
 top-swap: $(TOP_BUILD)/swap.done
 
-# The top's final timing with the extracted parasitics read for each corner,
-# which the stock final report does not do (flow/scripts/top_final_timing.tcl);
-# it reads the final database as it is, builds nothing and changes nothing
-.PHONY: top-final-timing
-top-final-timing:
-	@test -s $(TOP_RESULTS)/6_final.odb -a -s $(TOP_RESULTS)/6_final.spef \
-	  || { echo "top-final-timing: no final database in $(TOP_RESULTS) (make signoff)"; exit 1; }
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_final_timing.tcl RUN_LOG_NAME_STEM=6_top_timing
-	@grep -E '^worst slack|^tns' $(subst /results/,/reports/,$(TOP_RESULTS))/6_top_timing.rpt
-
 # Supply bumps for sign-off's power sources, from the grid as built
 top-bumps: $(TOP_RESULTS)/3_place.odb
 	ODB_FILE=$< BUMPS_FILE=$(TOP_BUILD)/bumps.toml \
