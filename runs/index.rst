@@ -443,6 +443,28 @@ have a typical view only. DRC is the router's own count.
      - the ECO's routing 0 on its first try
      - 40,491 instances other than fill, decap and taps (run 35 counted alike: 40,515)
      - 5,676
+   * - 40
+     - ptc_host
+     - commit d149365, ``make signoff`` from a clean checkout into an empty build folder (release 1.0)
+     - final after the timing ECO; bit for bit run 39; SIGNOFF PASS (28 passed), at the release bars PASS (29 passed)
+     - +7.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - none
+     - the ECO's routing 0 on its first try
+     - 40,483
+     - 5,676
+   * - 41
+     - ptc_top
+     - commit d149365 on run 40's views, in the same chain (release 1.0)
+     - final after the timing ECO and the threshold-voltage ECO (round 1 of 3, 87 swaps); SIGNOFF OPEN (28 passed, IR open), at the release bars FAIL on IR alone
+     - +39.7 (sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - none
+     - the ECO's routing 0 on its second try (the first stopped on DRT-1231)
+     - 35,330
+     - 5,488 of the top's own cells
 
 Records
 -------
@@ -468,3 +490,4 @@ Records
    23_chain
    24_chain
    25_chain
+   26_release

@@ -4,33 +4,33 @@ ptc_host,bench_cycles,5477
 ptc_host,bench_hit_latency_max_cycles,9
 ptc_host,bench_hit_throughput_pct,100
 ptc_host,bench_mixed_hit_latency_max_cycles,9
-ptc_host,cell_area_um2,5677.74
+ptc_host,cell_area_um2,5675.99
 ptc_host,core_area_um2,18478.7
 ptc_host,die_area_um2,18692.9
 ptc_host,excepted_endpoints,0
 ptc_host,exceptions,1
-ptc_host,hold_slack_ns,0.001514
+ptc_host,hold_slack_ns,0.00805
 ptc_host,period_ns,1.176
-ptc_host,power_mw,39.7832
-ptc_host,setup_slack_ns,0.007368
+ptc_host,power_mw,39.7828
+ptc_host,setup_slack_ns,0.007769
 ptc_host,synth_cells,32667
 ptc_host,timed_endpoints,29232
-ptc_host,wire_length_um,313484
+ptc_host,wire_length_um,313481
 ptc_top,bench_busy_hit_throughput_pct,100
 ptc_top,bench_cycles,5477
 ptc_top,bench_hit_latency_max_cycles,9
 ptc_top,bench_hit_throughput_pct,100
 ptc_top,bench_mixed_hit_latency_max_cycles,9
-ptc_top,cell_area_um2,5528.21
+ptc_top,cell_area_um2,5487.74
 ptc_top,core_area_um2,127798
 ptc_top,die_area_um2,129379
 ptc_top,excepted_endpoints,8
 ptc_top,exceptions,4
-ptc_top,hold_slack_ns,0.003036
+ptc_top,hold_slack_ns,0.00311
 ptc_top,max_delays_ns,1.176
 ptc_top,period_ns,1.176
-ptc_top,power_mw,180.609
-ptc_top,setup_slack_ns,0.039229
+ptc_top,power_mw,180.514
+ptc_top,setup_slack_ns,0.039687
 ptc_top,synth_cells,26728
-ptc_top,timed_endpoints,34740
-ptc_top,wire_length_um,374211
+ptc_top,timed_endpoints,34728
+ptc_top,wire_length_um,372776

@@ -7,10 +7,12 @@
 # says what made the runs (commit, checkout, threads) and goes into each
 # file's first line, and CHAIN_LOG is the chain's log (default
 # build/logs/signoff_chain.log). The sources are the chain's log, the
-# partition's sign-off log (build/logs/signoff_ptc_host.log) and the own
-# checks' reports under build/checks. Every file is cut from them without
-# change to a figure; a missing or empty source stops the script with an
-# error, and nothing is written then.
+# partition's sign-off log (build/logs/signoff_ptc_host.log, or
+# EXCERPTS_HOST_LOG) and the own checks' reports under build/checks. With
+# EXCERPTS_RELEASE_LOGS="HOST_LOG TOP_LOG", the logs of signoff run --release
+# at both levels, it also writes release_bars_runH_T.txt. Every file is cut
+# from them without change to a figure. A missing or empty source stops the
+# script with an error, and nothing is written then.
 #
 # Seen to fail on a bad input: with the chain's log named as a file that does
 # not exist, it stopped with "excerpts: missing nolog.txt" and wrote nothing.
@@ -25,7 +27,8 @@ host_run=$1
 top_run=$2
 origin=$3
 chain_log=${4:-build/logs/signoff_chain.log}
-host_log=build/logs/signoff_ptc_host.log
+host_log=${EXCERPTS_HOST_LOG:-build/logs/signoff_ptc_host.log}
+release_logs=${EXCERPTS_RELEASE_LOGS:-}
 checks=build/checks
 out=runs/excerpts
 
@@ -38,6 +41,7 @@ for session in func_SS func_FF; do
   sources="$sources $checks/clock_report/$session.rpt"
 done
 missing=0
+sources="$sources $release_logs"
 for file in $sources; do
   if [ ! -s "$file" ]; then
     echo "excerpts: missing $file" >&2
@@ -137,9 +141,28 @@ done
   done
 } > "$tmp/budget"
 
+# Release bars at both levels
+if [ -n "$release_logs" ]; then
+  set -- $release_logs
+  {
+    echo "# signoff run --release on runs $host_run and $top_run, $origin, each with its own --out; each run's lines from the first to the verdict, cut from its log by tools/excerpts.sh"
+    echo "## ptc_host"
+    signoff_lines "$1"
+    echo "## ptc_top"
+    signoff_lines "$2"
+  } > "$tmp/release"
+  if [ "$(grep -c '^SIGNOFF ' "$tmp/release")" != 2 ]; then
+    echo "excerpts: no verdict in a release log" >&2
+    exit 1
+  fi
+fi
+
 mkdir -p "$out"
 cp "$tmp/host" "$out/ptc_host_run${host_run}_signoff.txt"
 cp "$tmp/top" "$out/ptc_top_run${top_run}_signoff.txt"
 cp "$tmp/own" "$out/own_checks_run${host_run}_${top_run}.txt"
 cp "$tmp/budget" "$out/budget_contexts_run${host_run}_${top_run}.txt"
+if [ -n "$release_logs" ]; then
+  cp "$tmp/release" "$out/release_bars_run${host_run}_${top_run}.txt"
+fi
 echo "excerpts: wrote $out/ptc_host_run${host_run}_signoff.txt, ptc_top_run${top_run}_signoff.txt, own_checks_run${host_run}_${top_run}.txt, budget_contexts_run${host_run}_${top_run}.txt"

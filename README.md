@@ -8,119 +8,96 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 38, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 41, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0", tagged `v1.0`.
+Its layouts are partition run 40 and top run 41, built by `make signoff` from
+a clean checkout of commit d149365 into an empty build folder on 12 threads.
+The release commit differs from d149365 only in records, documents and
+report tools that no build stage reads (runs/26_release.rst lists them), so
+`make signoff` at the release builds the same databases.
+
+The partition is signed off. The top is not signed off, and so neither is
+the instance, because one sign-off item of the top is still open: its static
+IR drop, which the command computes with each partition's whole current
+drawn at one node. Every other sign-off check of the top passes, and with the
+partitions' current spread along their straps (`make top-ir-spread`) the drop
+is within its limit. At the release bars (`signoff run --release`, each level
+with its own --out) the partition reads SIGNOFF PASS and the top SIGNOFF
+FAIL on the IR item alone, since nothing may stay open at a release
+(runs/excerpts/release_bars_run40_41.txt).
 
 ## Status
 
-Closure on the frozen outlines is nearly done. The partition is signed off.
-The top passes every sign-off check but the IR drop, which stays open as a
-fault of the command, so the top and the instance are not signed off. The RTL
-is frozen at commit 53cb798 (doc/plan.rst, RTL freeze). The outlines follow
-from 54% partition utilization of the measured areas (doc/plan.rst, Sizes and
-margins): `ptc_host` is 342.738 x 54.54 um (18,693 um2) and `ptc_top`
-440.424 x 293.76 um (129,379 um2), both inside the specification's die-area
-goals. `make signoff` builds both levels in one chain in dependency order: the
+The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL freeze). The outlines
+follow from 54% partition utilization of the measured areas (doc/plan.rst,
+Sizes and margins): `ptc_host` is 342.738 x 54.54 um (18,693 um2) and
+`ptc_top` 440.424 x 293.76 um (129,379 um2), both inside the specification's
+die-area goals. `make signoff` builds both levels in dependency order: the
 partition through its ECO, its views, the top on those views through its
-timing and threshold-voltage ECOs, sign-off at both levels and the own checks.
+timing and threshold-voltage ECOs, sign-off at both levels, the own checks
+and the hand-off views.
 
-The fourth chain on these outlines (runs 35 and 38, from the files of commit
-0285c5f, runs/25_chain.rst) ran the top again from its timing ECO. The ECO now
-delays an early partition clock pin ahead of the repeater that drives its run
-net, so the pin keeps its edge, and pads the top's registers into a window
-taken from the partition's sinks as the clock report reads them. It gave:
+Runs 40 and 41 (runs/26_release.rst) gave:
 
-- `ptc_host` (run 35, signed off again): SIGNOFF PASS, 28 checks passed,
-  setup +7.4 ps and hold +1.5 ps, port registers within 48.6 ps of the mean
-  clock arrival (limit 58.8 ps).
-- `ptc_top` (run 38, on run 35's views): SIGNOFF OPEN, 29 checks passed,
-  setup +39.2 ps and hold +3.0 ps; IR is open as a fault of the command (VSS
-  3.37%, VDD 4.80% against 2%, at the one node where it draws each
-  partition's current). The chain's own sign-off run read FAIL only on two
-  pending rows of run 37 under which nothing failed any more; with them taken
-  out, the whole sign-off run again on the same databases read OPEN.
+- `ptc_host` (run 40): SIGNOFF PASS, 28 checks passed, setup +7.8 ps and hold
+  +8.1 ps, port registers within 48.6 ps of the mean clock arrival at FF
+  (limit 58.8 ps). Its database is bit for bit that of run 39.
+- `ptc_top` (run 41, on run 40's views): SIGNOFF OPEN, 28 checks passed,
+  setup +39.7 ps and hold +3.1 ps at FF; IR open as a fault of the command
+  (VSS 3.37%, VDD 4.79% against 2%, at the node where it draws each
+  partition's current).
 - Own checks: flat setup and hold met in both modes at SS and FF (hold at FF
-  +4.5 ps inside the partitions, +3.2 ps between the levels, +3.0 ps inside
-  the top); skew over both levels 97.4 ps at SS and 96.7 ps at FF, partition
-  clock pins within 8.2 and 11.8 ps, insertion 592.6 ps; hold buffers 7.90%
-  of the instance's cell area; SLVT 10.93% of cells. The IR sum over both
-  levels misses with sign-off's figure for the top (VDD 5.52%) and meets 3%
-  with `make top-ir-spread`'s (VDD 1.69%, VSS 1.79%).
+  +4.5 ps inside the partitions, +3.1 ps between the levels and inside the
+  top); skew over both levels 95.8 ps at SS and 98.3 ps at FF, partition
+  clock pins within 4.1 and 5.2 ps, insertion 559.7 ps; hold buffers 7.79%
+  of the instance's cell area; SLVT 10.96% of cells; scan shift through all
+  8 chains at each level. The IR sum over both levels misses with
+  sign-off's figure for the top (VDD 5.52%) and meets 3% with `make
+  top-ir-spread`'s (VDD 1.69%, VSS 1.79%).
 
-What is still open is listed in `signoff/pending` and in runs/25_chain.rst
-with its figure and cause: the IR item, and the partition's hold margin at
-sign-off (+1.5 ps on run 35), which is under the 3 ps that its ECO keeps. The
-partition's ECO at this commit closes that margin (run 39: SIGNOFF PASS, hold
-+8.1 ps), but the top has not yet been built on it. At the
-release bars (`signoff run --release` on the databases of runs 35 and 38,
-not yet a release) the partition reads SIGNOFF PASS and the top SIGNOFF
-FAIL on the IR item alone, since nothing may be open there. Release 1.0 and
-`make signoff` from a clean checkout have not been run. Figures name the run or commit that made them; runs/ has the table
-and the records.
-
-| Target | Specification | Frozen outlines | From |
-| --- | --- | --- | --- |
-| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 35 |
-| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 38 |
-| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.8% (50.5% without them) | `make area-vt`, run 35 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 38 |
-| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 35, runs/excerpts/ptc_host_run35_signoff.txt |
-| Partition setup and hold, sign-off | 0 or better | setup +7.4 ps, hold +1.5 ps | run 35 |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 35 |
-| Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 35 |
-| Top sign-off (whole run) | SIGNOFF PASS | OPEN, 29 checks passed; IR open as a fault of the command (run 37: FAIL on hold at FF and clock slew at TT) | run 38, runs/excerpts/ptc_top_run38_signoff.txt |
-| Top setup and hold, sign-off | 0 or better | setup +39.2 ps, hold +3.0 ps at FF | run 38 |
-| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | met | run 38 |
-| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +6.8 ps inside the partitions, +25.0 ps inside the top, +329.2 ps between levels at SS | `make flat-timing`, runs 35 and 38 |
-| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +3.2 ps between levels, +3.0 ps inside the top; at SS +13.8, +50.5 and +8.9 ps | `make flat-timing`, runs 35 and 38 |
-| Clock insertion, both levels | at most 600 ps | 592.6 ps at SS (an SRAM of u_host2), 428.5 ps at FF | `make clock-report`, runs 35 and 38 |
-| Clock skew over both levels | at most 100 ps | 97.4 ps at SS, 96.7 ps at FF; partition clock pins within 8.2 ps at SS and 11.8 ps at FF (limit 20) | `make clock-report`, runs 35 and 38 |
-| Hold buffers | under 10% of cell area | partition 7.90%, top 7.93%, instance 7.90% | `make area-vt`, runs 35 and 38 |
-| SLVT share, whole instance | at most 32% of cells | 10.93% of cells | `make area-vt`, runs 35 and 38 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.80% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 35 and 38 |
-| Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,507 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 35 |
-| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,814 routed, 6,011 of them hold buffers | run 38 |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim`, runs 35 and 38 |
-
-
-### Earlier outlines (runs 30 and 31)
+What is still open is listed in `signoff/pending` with its figure and cause:
+the top's IR item under its `tool:` row, and the IR sum over both levels that
+follows from it. Figures name the run that made them; runs/ has the table of
+runs and the records.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Hit throughput | 100 hits per 100 cycles | 100 | bench `test=workload`, commit 11ac0da |
-| Hit latency, west to east port register | at most 10 cycles | 9 | bench `test=workload`, commit 11ac0da |
-| Longest hit in mixed traffic | at most 10 cycles | 9 | bench `test=mixed`, commit 11ac0da |
-| Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100 | bench `test=pressure`, commit 11ac0da |
-| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage`, commit 53cb798 |
-| Mutants caught by the top bench (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff --only mutants`, commit 53cb798 |
-| Mutants caught at the partition (all; control logic) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (27 and 19 by the top bench alone) | partition sign-off, run 26 (RTL of commit 53cb798) |
-| Gate-level simulation, partition (synthesis and final netlists) | every run | 24 of 24 | partition sign-off, run 26 |
-| No control output unknown after reset | none | none | `make four-state`, in CI |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top, 4,324 or 4,328 flops) | `make scan-sim` on the final netlists of runs 30 and 31 (runs 26 and 27 gave the same) |
-| Partition setup and hold, routed, extracted | 0 or better | setup +7.7 ps at SS, hold +5.9 ps | partition sign-off, runs 26 and 30 |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean | 46.8 ps at FF, 39.8 ps at SS; mean arrival 291.6 ps at SS, clock slew 44.7 ps | partition sign-off, runs 26 and 30 |
-| Partition slew | at most 320 ps | no pin over | partition sign-off, run 26 |
-| Partition IR drop | 1% per rail (the partition's share) | 0.61% on each rail, fed at the top's M7 crossings | partition sign-off, run 25 (run 26: ir PASS) |
-| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | runs 26 and 30, runs/excerpts/ptc_host_run30_signoff.txt |
-| Partition hold buffers | under 10% of cell area | 8.42% (6,608 buffers) | `make area-vt`, run 25 |
-| SLVT share | at most 32% of cells | 13.1% (partition) | `make area-vt`, run 25 |
-| Partition utilization | 54% | 58.7% with the clock tree and hold buffers, 54.8% without | `make area-vt`, run 25 |
-| Partition cells, placed | about 24,000 | 41,133 routed | run 26 (`MISS_ENTRIES` 8) |
-| Top routing | no violation | 0 router violations (after 8 passes; the ECO's routing after 5); the threshold-voltage ECO routes nothing | runs 24 and 27, again in run 31 |
-| Top sign-off | SIGNOFF PASS | OPEN: 28 checks passed, slack, clocks, drc and lvs among them (setup +30.3 ps, hold +3.1 ps at FF, clock slew 51.6 ps at TT, port registers within 27.7 ps); IR open as a fault of the command | run 31, runs/excerpts/ptc_top_run31_signoff.txt |
-| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +9.3 ps inside the partitions, +30.3 ps inside the top, +336.6 ps between levels at SS | `make flat-timing`, runs 30 and 31 |
-| Flat hold across both levels | 0 or better | met in both modes: SS +13.7 ps; FF +2.8 ps between levels, +3.1 ps inside the top, +5.2 ps inside the partitions | `make flat-timing`, runs 30 and 31 |
-| Clock insertion, both levels | at most 600 ps | 554.5 ps at SS (an SRAM of u_host0) | `make clock-report`, runs 30 and 31 |
-| Clock skew over both levels | at most 100 ps | 84.3 ps at SS, 91.2 ps at FF (run 27: 130.8 and 101.7 ps); partition clock pins within 9.5 ps | `make clock-report`, runs 30 and 31 |
-| Hold buffers | under 10% of cell area | partition 8.42%, top 8.45%, instance 8.42% | `make area-vt`, runs 30 and 31 |
-| SLVT share, whole instance | at most 32% of cells | 10.8% of cells | `make area-vt`, runs 30 and 31 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 31 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.61% + 5.50% = 6.11%, VSS 0.61% + 6.27% = 6.88%; with the top's drop from `make top-ir-spread`, VDD 1.57% and VSS 1.91% | `make ir-sum` and `make top-ir-spread`, runs 30 and 31 |
-| Top cells of its own | about 14,000 | 35,933 routed, with 6,404 hold buffers | `make area-vt`, run 31 |
+| Hit throughput | 100 hits per 100 cycles | 100 | bench `test=workload` in both sign-off runs, runs 40 and 41 |
+| Hit latency, west to east port register | at most 10 cycles | 9 | bench, runs 40 and 41 |
+| Longest hit in mixed traffic | at most 10 cycles | 9 | bench `test=mixed`, runs 40 and 41 |
+| Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100 | bench `test=pressure`, runs 40 and 41 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, runs 40 and 41 |
+| Mutants caught (all; control logic) | 85% and 70% | 30 of 30 and 20 of 20 at both levels | sign-off, runs 40 and 41 |
+| No control output unknown after reset | none | none | `make four-state`, runs 40 and 41 and in CI |
+| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 40 |
+| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 41 |
+| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.8% (50.5% without them) | `make area-vt`, run 40 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 41 |
+| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; at the release bars SIGNOFF PASS, 29 passed | run 40, runs/excerpts/ptc_host_run40_signoff.txt |
+| Partition setup and hold, sign-off | 0 or better | setup +7.8 ps, hold +8.1 ps | run 40 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 40 |
+| Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 40 |
+| Top sign-off (whole run) | SIGNOFF PASS | OPEN, 28 checks passed; IR open as a fault of the command; at the release bars SIGNOFF FAIL on IR alone | run 41, runs/excerpts/ptc_top_run41_signoff.txt |
+| Top setup and hold, sign-off | 0 or better | setup +39.7 ps, hold +3.1 ps at FF | run 41 |
+| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | 34.1 ps at SS, 52.6 ps of slew at TT | run 41 |
+| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +7.1 ps inside the partitions, +19.4 ps inside the top, +326.2 ps between levels at SS | `make flat-timing`, runs 40 and 41 |
+| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +3.1 ps between levels, +3.1 ps inside the top; at SS +13.8, +54.3 and +8.1 ps | `make flat-timing`, runs 40 and 41 |
+| Clock insertion, both levels | at most 600 ps | 559.7 ps at SS (an SRAM of u_host1), 401.8 ps at FF | `make clock-report`, runs 40 and 41 |
+| Clock skew over both levels | at most 100 ps | 95.8 ps at SS, 98.3 ps at FF; partition clock pins within 4.1 ps at SS and 5.2 ps at FF (limit 20) | `make clock-report`, runs 40 and 41 |
+| Hold buffers | under 10% of cell area | partition 7.87%, top 7.49%, instance 7.79% | `make area-vt`, runs 40 and 41 |
+| SLVT share, whole instance | at most 32% of cells | 10.96% of cells | `make area-vt`, runs 40 and 41 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.79% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 40 and 41 |
+| Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,483 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 40 |
+| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,330 routed, 5,641 of them hold buffers | run 41 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top) | `make scan-sim`, runs 40 and 41 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
 the design is still well over it (runs/01_sizing.rst). The top is likewise over
-its estimate.
+its estimate. Earlier outlines and runs are in runs/index.rst.
 
 ## Known weaknesses
 
@@ -144,36 +121,36 @@ its estimate.
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
-- Skew over both levels is met on runs 35 and 38 with little to spare
-  (97.4 ps at SS against 100). The timing ECO's session reads a partition pin
-  through the partition's timing view, which ends at the pin, and read the
-  skew as 85.8 ps at SS; routed, the threshold-voltage ECO's flat probe read
-  100.4 ps before its swaps, which closed the rest (runs/25_chain.rst).
-- The partition's sign-off reads hold +1.5 ps at FF on input budgets, under
-  the 3 ps margin that its ECO keeps. The ECO times those inputs against the
-  reference register that its routed stage's SDC names, which on the
-  extracted wires arrives 8.5 ps after the mean at FF, while sign-off counts
-  from a register at the mean (signoff/pending). The partition's ECO now
-  reads the constraints afresh on the extracted wires before repair
-  (`ECO_FRESH_CONSTRAINTS`): run 39, that ECO on run 35's routed partition,
-  signs off with hold +8.1 ps (runs/25_chain.rst). The top has not been built
-  on run 39's views, so `make signoff` at this commit builds the partition's
-  ECO and the top from its floorplan again, which has not been run.
+- Skew over both levels is met on runs 40 and 41 with little to spare
+  (98.3 ps at FF against 100). The timing ECO's session reads a partition pin
+  through the partition's timing view, which ends at the pin; the
+  threshold-voltage ECO's flat probe read 100.9 ps at FF before its swaps,
+  which closed the rest. It applied the swaps of its first round (87 cells,
+  worst hold 3.11 ps in its probe), and its own guards still listed 23 of the
+  top's sinks outside its skew window at FF and four clock pins over its
+  72 ps slew guard at SS; sign-off's clock checks pass (runs/26_release.rst).
+- Hold at the top is +3.1 ps at FF in sign-off and flat timing, the 3 ps
+  margin that the timing ECO and the threshold-voltage ECO keep, and no more.
+- The top's sign-off draws the partitions' current from the partition's own
+  sign-off run in `build/signoff/ptc_host`. Run without it, as the first
+  attempt at run 41's sign-off was, it counts each partition at 0 mW with
+  only a note, and read IR drop VDD 0.96% as a pass. `make signoff` runs the
+  partition's sign-off first.
 - The timing ECO's routing can stop on pins without access point and start
-  again with those cells' nets, at 12 to 21 minutes a try; the cells on
-  which run 37 stopped are now named ahead (`ECO_ROUTE_INSTS`), and run 38
-  routed on its first try.
-- The flow's final report times both corners in one session and reads hold
-  -0.20 ps on run 38 where sign-off reads +3.0 ps at FF (run 36: -2.76 ps at
-  the input `dev_req_valid` against +1.2 ps on the same path); setup agrees
-  (+39.23 ps in both on run 38). The paths of run 38's final report were not
-  compared one by one.
+  again with those cells' nets, at 10 to 26 minutes a try. Run 41 stopped
+  once (DRT-1231 on `u_egress/queue[14][84]`, SE) and routed on its second
+  try. The cells of earlier stops are named ahead (`ECO_ROUTE_INSTS`).
+- The flow's stock final report (`6_finish.rpt`) reads the SPEF once for both
+  corners, so its fast corner is off sign-off's by a few ps: on run 38 it
+  read hold -0.20 ps where sign-off read +3.0 ps. `make top-final-timing`
+  reads it for each corner and names the same worst path as sign-off
+  (runs/26_release.rst). The partition's final stage does the same in
+  `6_host_timing.rpt`.
 - Runs 30 and 31 on the earlier outlines were built on the partition's views
   from before its ECO, with two of the top's keys refreshed by hand
-  (runs/21_rebuild.rst). `make signoff` now builds in dependency order, and
-  runs 35 and 36 were made that way, with the partition's stages up to its
-  final report built beforehand by `make host-eco` from the same files
-  except the SRAM-edge step, which the chain's ECO stage then added.
+  (runs/21_rebuild.rst). Since runs 35 and 36, `make signoff` builds in
+  dependency order, and runs 40 and 41 were built that way from a clean
+  checkout.
 - The partition's own cell report (`6_host_cells.rpt`) misses the hold
   buffers that sit under a unit's path (5,888 of 6,242 on run 32); `make
   area-vt` counts them all.
@@ -201,13 +178,14 @@ is the project's sign-off.
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff HANDOFF_RUN=...` | GDS, cut LEF, Liberty per corner, netlists, SPEF per corner, SDC by level, mode and corner, and pin lists in `build/handoff`, with a manifest naming each file's generator and run, from the signed-off databases and without rebuilding them; `make handoff-pins` writes the committed pin orders from them first |
 | `make budget-contexts` | The partition's port budgets in its four placed contexts: worst flat slack across each interface group of each copy beside the partition's own sign-off margin, the four clock pins against the assumed latency, and the Liberty view against flat timing |
-| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 35 and 36 took 49 minutes for the partition from its clock tree through its ECO, 14 for the ECO again, 3 for the views and the top's floorplan and 2 h 15 min for the top after it, on 12 threads, plus 26 minutes of top sign-off and 14 of own checks) |
+| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 40 and 41, from a clean checkout on 12 threads: 67 minutes for the partition from its sources through its ECO, 3 for the views and the top's floorplan, 1 h 48 min for the top from placement through its threshold-voltage ECO, 27 minutes of top sign-off, 14 of own checks and 6 for IR spread, scan and hand-off; runs/26_release.rst) |
+| `make top-final-timing` | The top's final timing with the extracted parasitics read for each corner, on the final database as it is |
+| `bash tools/excerpts.sh H T ORIGIN LOG` | The run record's excerpts under `runs/excerpts` (sign-off of each level, own checks, budgets, release bars) from a chain's logs and reports |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
-(`bash .ci/run`) took 17 minutes on 12 cores from a clean checkout of commit
-13f5ab0 with an empty HOME, and 17 minutes on 3 cores at commit 2ab807c beside
-the partition's ECO (42 minutes on 2 cores of a loaded machine at commit
-07bd784).
+(`bash .ci/run`) took 10 minutes on 12 cores from a clean checkout of commit
+179c25f with an empty HOME, and 20 minutes on 3 cores at commit e8caac5 beside
+the partition's build of run 40.
 
 ## Layout of the repository
 
