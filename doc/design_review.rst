@@ -56,8 +56,10 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - serious
      - 256 binding valid flops, cleared by reset; an unbound bus leaves with
        ``UNBOUND``.
-     - ``test=reset``; gate-level runs from all ones and random starts (not
-       run yet)
+     - ``test=reset``; gate-level runs of ``test=reset`` (seeds 10 and 11)
+       on the synthesized and final netlists from three random initial
+       states and from all ones (sign-off's gatesim, 24 of 24 at both
+       levels, runs 40 and 41)
    * - R6
      - Under east backpressure an SRAM read stage has to hold its output,
        which the macro cannot do.
@@ -143,8 +145,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        partition's sinks read as the clock report reads them: the pins lie
        within 8.2 ps at SS and 11.8 ps at FF, skew over both levels is
        97.4 ps at SS and 96.7 ps at FF and insertion 592.6 ps (met, with
-       2.6 ps and 7.4 ps to spare; runs/25_chain.rst). Closed on runs 35
-       and 38.
+       2.6 ps and 7.4 ps to spare; runs/25_chain.rst). On runs 40 and 41,
+       built by ``make signoff`` from a clean checkout, the pins lie within
+       4.1 ps at SS and 5.2 ps at FF, skew over both levels is 95.8 ps at SS
+       and 98.3 ps at FF, and insertion 559.7 ps at SS and 401.8 ps at FF
+       (met; runs/26_release.rst). Closed on runs 40 and 41.
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
@@ -201,7 +206,11 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        on runs 32 and 33: VDD 0.96%, VSS 1.21%. Top sign-off of run 36,
        tried again: VSS 3.37%, VDD 4.80% at the same nodes, and
        ``make top-ir-spread`` VDD 0.97%, VSS 1.22%; runs 37 and 38
-       (signoff 1.6d) read the same. On run 38 this is the top's only open
+       (signoff 1.6d) read the same. Top sign-off of run 41, from a clean
+       checkout: VDD 4.79% at ``u_host1`` and VSS 3.37% at ``u_host3``, at
+       the same nodes, open in the run of record and failed at the release
+       bars; ``make top-ir-spread`` on run 41: VDD 0.97% (6.76 mV), VSS
+       1.22% (8.53 mV). On runs 40 and 41 this is the top's only open
        sign-off item.
        Open, as a fault of the command's model (signoff/pending).
    * - M1

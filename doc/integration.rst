@@ -11,84 +11,71 @@ that places the instance. The ports and what happens at them are in
 :doc:`interface`, and the design, its floorplan and its clocking are in
 :doc:`plan`.
 
-The figures come from the runs of record, partition run 35 and top run 38,
-and each figure below names the run or check that gave it. Run 35 was built
-from the files of commit 2ab807c. Run 38 was built by ``make signoff`` from
-the files of commit 0285c5f on 12 threads, on the views of run 35, and the
-same chain signed run 35 off again with its earlier verdict. Only the top's
-timing ECO had changed, so run 38 keeps the layout of top run 36 up to its
-final stage and was built again from the timing ECO on. Figures of the
-floorplan that no check of run 38 measured again therefore still name run 36.
+The figures come from the runs of record, partition run 40 and top run 41,
+from which release 1.0 is made. Each figure below names the run or check
+that gave it. Both levels were built by ``make signoff`` from a clean
+checkout of commit d149365 on 12 threads, the top on the views of run 40.
+The sign-off runs and the checks after them were then run by hand in the same
+checkout with the chain's own commands, because the chain's sign-off steps
+had stopped on a pair of options that the command refuses
+(runs/26_release.rst).
 
 Status
 ------
 
 The partition is signed off. The top is not, and neither is the instance.
-The top's sign-off of run 38 passes every check that applies to it but the
+The top's sign-off of run 41 passes every check that applies to it but the
 static IR drop.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition, run 35
-     - Top, run 38
+     - Partition, run 40
+     - Top, run 41
    * - Sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF OPEN, 29 checks passed, IR open
+     - SIGNOFF OPEN, 28 checks passed, IR open
    * - Worst setup slack, SS
-     - +7.4 ps
-     - +39.2 ps
+     - +7.8 ps
+     - +39.7 ps
    * - Worst hold slack, FF
-     - +1.5 ps
-     - +3.0 ps
+     - +8.1 ps
+     - +3.1 ps
    * - Port registers from the mean clock arrival (at most 58.8 ps)
      - 48.6 ps at FF
-     - 36.2 ps at SS
+     - 34.1 ps at SS
    * - Clock slew at TT (at most 60 ps)
      - 51.8 ps
-     - 53.0 ps
+     - 52.6 ps
    * - Routing
      - no violation
      - no violation
    * - Static IR drop per rail (the level's share)
      - VDD 0.72%, VSS 0.57% (1%)
-     - VDD 4.80%, VSS 3.37% (2%), open as a fault of the command
+     - VDD 4.79%, VSS 3.37% (2%), open as a fault of the command
 
 The IR drop is held open as a fault of the command, because its drop run
-draws each partition's whole current at one node (see Power). The top's
-verdict comes from a second whole sign-off run on the databases of run 38.
-The run inside the chain read SIGNOFF FAIL, but only because two rows of
-``signoff/pending``, kept for a hold miss and a clock-slew miss of an earlier
-top, no longer had anything failing under them. The rows were removed before
-the second run.
+draws each partition's whole current at one node (see Power). Both verdicts
+are those of the sign-off runs that wrote the record. The port-register and
+clock-slew figures are those items' worst values in the sign-off reports of
+runs 40 and 41 (runs/26_release.rst).
 
-The top's port registers see the clock at most 36.2 ps from their mean
-arrival at SS, worst ``u_ingress/s0_header[12]`` at 516.1 ps against a mean of
-479.8 ps. At TT and FF they stay within 15.3 and 12.6 ps.
-
-Two more items remain open. The partition's sign-off passes with +1.5 ps of
-hold at FF, under the 3 ps that the partition's timing ECO keeps, and the
-shortfall is listed in ``signoff/pending`` as ``host_hold_margin``. The worst
-paths are input budgets (``lookup_dir_base[21]`` to ``slot3_dir_base[21]``).
-The ECO's session counts input budgets from the reference register that the
-routed stage's constraints name, which was chosen on estimated wires. On the
-extracted partition that register is clocked 8.5 ps after the one that
-sign-off counts from at FF, so the ECO read these paths about 8.5 ps better
-than sign-off does. Sign-off passes on them, and flat timing reads the west
-inputs at +3.2 ps or more at FF in runs 35 and 38 (see Port budgets).
-The partition's ECO now reads the constraints afresh on the extracted
-wires before the repair, and run 39, that ECO on run 35's routed partition,
-signs off with +8.1 ps of hold. Its database and so its views differ from
-run 35's, and the top has not yet been built on them, so these notes stay on
-runs 35 and 38.
+Only the IR drop remains open. Up to run 35 the partition's ECO counted
+input budgets from a reference register chosen on estimated wires, clocked
+8.5 ps after the one that sign-off counts from at FF, and so left +1.5 ps of
+hold under the 3 ps that it keeps (``host_hold_margin`` in
+``signoff/pending``). The ECO now reads the constraints afresh on the
+extracted wires before the repair, and run 40 signs off with +8.1 ps of hold
+at FF.
 
 At the release bars, where nothing may stay open, the partition reads
-SIGNOFF PASS and the top SIGNOFF FAIL on the IR item alone (``signoff run
---release`` on the databases of runs 35 and 38). ``make signoff`` from a
-clean checkout has not been run.
+SIGNOFF PASS with 29 checks passed and the top SIGNOFF FAIL on the IR item
+alone (``signoff run --release`` on the databases of runs 40 and 41).
+Release 1.0 is made from these databases all the same, and it is not signed
+off.
 
-Flat timing across both levels on the extracted parasitics of runs 35 and 38
+Flat timing across both levels on the extracted parasitics of runs 40 and 41
 (``make flat-timing``) meets setup and hold in both modes at SS and FF:
 
 .. list-table::
@@ -99,21 +86,21 @@ Flat timing across both levels on the extracted parasitics of runs 35 and 38
      - Between levels
      - Inside the top
    * - Setup at SS
-     - +6.8
-     - +329.2
-     - +25.0
+     - +7.1
+     - +326.2
+     - +19.4
    * - Hold at FF
      - +4.5
-     - +3.2
-     - +3.0
+     - +3.1
+     - +3.1
    * - Hold at SS
      - +13.8
-     - +50.5
-     - +8.9
+     - +54.3
+     - +8.1
 
 Mode ``shift`` has the same hold figures, and its setup slack is at least
-1,163.9 ps. The clock report of the same runs meets its limits (see Clock).
-Of the project's own checks on runs 35 and 38, only the IR drop of both
+1,164.4 ps. The clock report of the same runs meets its limits (see Clock).
+Of the project's own checks on runs 40 and 41, only the IR drop of both
 levels fails, as the sign-off reports give it (see Power).
 
 Four instances in the switch
@@ -145,7 +132,7 @@ Placing the instance
 --------------------
 
 The instance is a hard macro of 440.424 by 293.76 um (129,379 um2 in run
-38). It is built to stand at R0, so that the device side faces west, and its
+41). It is built to stand at R0, so that the device side faces west, and its
 pins lie on the die boundary. Signals use M1 to M7, and M8 and M9 carry the
 supply mesh, which leaves no layer over the instance for the chip's wires. The
 M4 and M5 pins lie on tracks that start 0.012 um from the instance's origin
@@ -155,7 +142,7 @@ as it does for the partitions inside the top.
 
 Inside, the four partitions (342.738 by 54.54 um each) stand in one column at
 R0 with ``u_host0`` at the north. The channels between them are 10.74 to
-10.93 um wide (``make area-vt`` on run 38, against at most 12 um). The west
+10.93 um wide (``make area-vt`` on run 41, against at most 12 um). The west
 strip (25.92 um) holds the west port, the binding SRAM and the west
 stations, and the east strip (71.766 um) holds the east stations, the egress
 buffer, the walk arbiter, the directory-entry cache and the invalidation
@@ -179,8 +166,9 @@ east, and the fabric's AHB-Lite, the clock, reset and scan are to the south.
    * - ``u_host3``
      - (25.92, 23.808)
 
-These origins follow from the floorplan settings of the top, and the
-floorplan of run 36, which run 38 keeps, places the partitions there.
+These origins follow from the floorplan settings of the top. No check of
+run 41 reports them as such, but the channel widths that ``make area-vt``
+measured on run 41 agree with them.
 
 Pins
 ----
@@ -234,15 +222,15 @@ a name with ``*`` takes its bits from the highest to the lowest.
 
 Every west and east pin is 0.192 by 0.024 um, and every south pin 0.024 by
 0.192 um. The east pins stand 0.62 um apart and the west pins 1.94 um apart.
-The pin list that ``make handoff`` wrote from the layout of run 38 has these
-spans and counts.
+The pin order that ``make handoff-pins`` wrote from the layout of run 41
+(``doc/ptc_top_pin_order.txt``) has these spans and counts.
 
 The partition's intended pin order is the floorplan input
 ``flow/ptc_host/pin_order.txt``. Inputs from the west stations (``lookup_*``)
 are on its west edge, and its outputs, walk and invalidation pins on its east
 edge, each over about 52 um at the middle of the edge on M4 and M6 in turn.
 Scan, reset and clock are on its south edge, 37.9 um from the first pin to
-the last in run 35, with ``clk`` at the middle.
+the last in the pin order written from run 40, with ``clk`` at the middle.
 
 Clock
 -----
@@ -259,18 +247,17 @@ partitions' registers, and the SRAM clock pins hang on the register tree.
 The top's timing ECO balances the tree again on the routed wires. An early
 partition clock pin is delayed by buffers placed in front of the repeater
 that drives its run net, not at the pin itself, so the pin keeps the slew of
-its run net. In run 38 ``u_host0`` has one ``BUFx8`` in front of
-``clk_run_u_host0``, ``u_host1`` has two ``BUFx3`` in front of
-``clk_run_u_host1``, and the other two pins need none. A buffer right at a
-pin would drive it with a sharper edge and speed up the partition's own
-first stages, which the partition's timing view does not show (see What the
-partition's timing model leaves out).
+its run net. The record of runs 40 and 41 (runs/26_release.rst) lists the
+buffers that the ECO placed there. A buffer right at a pin would drive it
+with a sharper edge and speed up the partition's own first stages, which the
+partition's timing view does not show (see What the partition's timing model
+leaves out).
 
 The instance's port budgets count from the mean clock arrival at its
 registers, not from ``clk``. The chip's registers that trade data with the
 instance should therefore be clocked at that mean arrival, which the chip's
 tree can take as the insertion delay of the ``clk`` pin. The clock report of
-runs 35 and 38 (``make clock-report``, mode ``func``, on the extracted
+runs 40 and 41 (``make clock-report``, mode ``func``, on the extracted
 parasitics of both levels) gives, in ps:
 
 .. list-table::
@@ -282,49 +269,50 @@ parasitics of both levels) gives, in ps:
      - Limit
    * - Mean arrival at the top's registers from ``clk``, which the port
        budgets count from
-     - 479.8
-     - 314.4
+     - 451.1
+     - 293.8
      -
    * - Latest arrival at a flop or SRAM clock pin (insertion)
-     - 592.6
-     - 428.5
+     - 559.7
+     - 401.8
      - 600
    * - Skew over both levels
-     - 97.4
-     - 96.7
+     - 95.8
+     - 98.3
      - 100
    * - Spread of the four partition clock pins
-     - 8.2
-     - 11.8
+     - 4.1
+     - 5.2
      - 20 (share)
    * - Latest arrival at each of the four partition clock pins
-     - 273.9 to 282.8
-     - 193.3 to 205.9
+     - 247.4 to 251.7
+     - 173.7 to 179.1
      - 200 (budget)
    * - Insertion inside each partition, from its clock pin to its latest
        sink
-     - 304.4 to 311.7
-     - 219.2 to 222.6
+     - 307.5 to 311.8
+     - 220.8 to 222.6
      - 300 (budget)
 
-Top sign-off of run 38 counts the port budgets from the same mean arrival,
-479.8 ps at SS and 314.4 ps at FF. Skew is taken on each sink's arrival
-without the OCV derates, which is the mean of its early and late arrival.
+Top sign-off counts the port budgets from the mean arrival at the
+registers as well. Skew is taken on each sink's arrival without the OCV
+derates, which is the mean of its early and late arrival.
 
-Insertion meets the limit of 600 ps, with 7.4 ps to spare at SS at way 0's
-data SRAM of ``u_host2``. The skew over both levels meets the limit of
-100 ps at both corners, with 2.6 ps to spare at SS and 3.3 ps at FF. At SS it
-runs from the top's earliest register (``u_egress/queue[3][123]``, 454.6 ps)
-to that same SRAM (552.0 ps), and at FF from the same register to
-``u_host2/u_lookup/valid_bits[975]``. The partition clock pins are 8.2 ps
-apart at SS and 11.8 ps at FF, within the 20 ps that the plan gives them out
-of the 100 ps. At SS ``u_host3`` is reached first (255.5 ps, mean arrival)
-and ``u_host1`` last (263.7 ps). The 200 ps at the pins and the 300 ps inside
+Insertion meets the limit of 600 ps, with 40.3 ps to spare at SS at way 0's
+data SRAM of ``u_host1``. The skew over both levels meets the limit of
+100 ps at both corners, with 4.2 ps to spare at SS and 1.7 ps at FF. At SS it
+runs from the top's earliest register
+(``u_walk_arbiter/write_pointer[1][0]``, 424.5 ps) to that same SRAM
+(520.3 ps), and at FF from ``u_ingress/s0_header[24]`` to
+``u_host2/u_lookup/valid_bits[975]``. The partition clock pins are 4.1 ps
+apart at SS and 5.2 ps at FF, within the 20 ps that the plan gives them out
+of the 100 ps. At SS ``u_host2`` is reached first (229.9 ps, mean arrival)
+and ``u_host1`` last (234.0 ps). The 200 ps at the pins and the 300 ps inside
 a partition are the plan's split of the 600 ps, and both are exceeded at SS,
-by up to 82.8 ps and 11.7 ps. In runs 35 and 38 the instance therefore meets
-the specification's insertion and skew limits, both with little to spare,
-and the chip team should balance to the figures above rather than to the
-budgets.
+by up to 51.7 ps and 11.8 ps, while at FF both hold. In runs 40 and 41 the
+instance therefore meets the specification's insertion and skew limits, the
+skew with little to spare, and the chip team should balance to the figures
+above rather than to the budgets.
 
 A chip register that is clocked away from the mean arrival moves the budget
 by the same amount. For example, a register that drives ``dev_req_header``
@@ -381,10 +369,13 @@ first one with ``rst_n`` low. The reason is in the register block:
 
 The master's ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` must be defined
 from the first edge, as they are while the master is in reset. A reset of a
-running instance has no such gap. The four-state simulation in the chain that
-made run 38 (``make four-state``, on the synthesized netlists) saw
-``ahb_hreadyout`` known from the second edge, ``ahb_hresp`` from the third
-and the other valid and ready outputs from the first.
+running instance has no such gap. The four-state simulation
+(``make four-state``, on the synthesized netlists) passed in the chain of
+runs 40 and 41, and the excerpts of those runs keep only its verdict. The
+edge from which each output is known was last recorded in the chain of
+run 38, which saw ``ahb_hreadyout`` known from the second edge,
+``ahb_hresp`` from the third and the other valid and ready outputs from the
+first.
 
 Scan
 ----
@@ -397,8 +388,10 @@ open through its test enable, and 0 in ``func``. Shift runs at 100 MHz. The
 scan test holds ``rst_n`` high. Every scan flop of the kit inverts its scan
 input, so a chain inverts once for each flop it passes.
 
-The shift simulation through every chain of the final netlists of runs 35
-and 38 (``make scan-sim``) passed at both levels, with these chains:
+The shift simulation through every chain of the final netlists of runs 40
+and 41 (``make scan-sim``) passed at both levels. The excerpts of those runs
+keep only its verdict, so the chain lengths below are the ones that it
+reported on runs 35 and 38, and were not recorded for runs 40 and 41:
 
 .. list-table::
    :header-rows: 1
@@ -462,30 +455,31 @@ Inside each partition the horizontal M6 straps run its full width and are its
 supply pins, so the top's vertical M7 straps cross every one of them.
 
 The instance expects its supply at bumps on M9. Each rail is fed on every
-fourth of its M9 straps (43.2 um apart) and on its easternmost one, at a
-pitch of 50 um along the strap, and the two rails are staggered by half those
+fourth of its M9 straps (43.2 um apart) and on its easternmost one, at a pitch
+of 50 um along the strap, and the two rails are staggered by half those
 pitches. VDD bumps start on the westernmost VDD strap and VSS bumps on the
 third VSS strap, and along a strap VDD starts 25 um and VSS 50 um above its
-south end. A bump is taken as a 16 um pad, so it feeds its strap over
-16 um. The positions are written from the built grid by
-``flow/scripts/top_bumps.tcl`` (``make top-bumps``) and are the sources of
-the top's sign-off of static IR drop. In the floorplan of run 36, which run
-38 keeps, VDD has 66 bumps on 11 straps from x = 9.68 um, with centres from
-y = 26.07 um, and VSS has 55 on 11 straps from x = 28.08 um, with centres
-from y = 51.07 um. The chain that made run 38 checked these against the
-sign-off configurations before either level was signed off. The chip's bumps
-must feed the instance at these positions or more densely, or the drop below
-is not what the chip gets.
+south end. A bump is taken as a 16 um pad, so it feeds its strap over 16 um.
+The positions are written from the built grid by
+``flow/scripts/top_bumps.tcl`` (``make top-bumps``) and are the sources of the
+top's sign-off of static IR drop. The excerpts of run 41 do not list the
+positions. Its sign-off fed VDD at 330 points and VSS at 275, the same counts
+as in run 38, where VDD had 66 bumps on 11 straps from x = 9.68 um, with
+centres from y = 26.07 um, and VSS 55 on 11 straps from x = 28.08 um, with
+centres from y = 51.07 um. The chain of runs 40 and 41 checked the sources of
+both sign-off configurations before either level was signed off
+(runs/26_release.rst). The chip's bumps must feed the instance at these
+positions or more densely, or the drop below is not what the chip gets.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since their drops add. The partition has 1%, measured with its M6 straps fed
-only where the top's M7 straps cross them (320 VDD and 310 VSS feed points),
-and the top has 2%, with each 256x64 SRAM at 2 mW and each smaller one at
-1.2 mW. The sign-off command draws each partition's whole current at one node
-at its centre, which no grid can make physical for a partition fed along its
-straps, so the top's item stays open as a fault of the command. Our own
-check, ``make top-ir-spread``, spreads each partition's current over 32 tiles
-along its straps and stands in for it.
+only where the top's M7 straps cross them (320 VDD and 310 VSS feed points in
+run 40), and the top has 2%, with each 256x64 SRAM at 2 mW and each smaller
+one at 1.2 mW. The sign-off command draws each partition's whole current at
+one node at its centre, which no grid can make physical for a partition fed
+along its straps, so the top's item stays open as a fault of the command. Our
+own check, ``make top-ir-spread``, spreads each partition's current over 32
+tiles along its straps and stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -494,21 +488,21 @@ along its straps and stands in for it.
      - VDD
      - VSS
      - Limit
-   * - Partition, at the top's crossings (partition sign-off, run 35)
+   * - Partition, at the top's crossings (partition sign-off, run 40)
      - 0.72
      - 0.57
      - 1
-   * - Top, whole partition current at one node (top sign-off, run 38)
-     - 4.80
+   * - Top, whole partition current at one node (top sign-off, run 41)
+     - 4.79
      - 3.37
      - 2
    * - Top, current spread along the partitions' straps (``make
-       top-ir-spread``, run 38)
+       top-ir-spread``, run 41)
      - 0.97
      - 1.22
      - 2
-   * - Both levels, from the two sign-off reports (``make ir-sum``, runs 35
-       and 38)
+   * - Both levels, from the two sign-off reports (``make ir-sum``, runs 40
+       and 41)
      - 5.52
      - 3.94
      - 3
@@ -517,18 +511,24 @@ along its straps and stands in for it.
      - 1.79
      - 3
 
-Added as the two sign-off reports give them, the levels drop 5.52% on VDD and
-3.94% on VSS, over the limit of 3% on both rails, and ``make ir-sum`` fails on
-runs 35 and 38. The top's share in that sum is the command's figure, which
-misses its own 2% on both rails. With the spread figure in its place, the
-levels add to 1.69% and 1.79%, within 3%. That sum is our addition of the two
-figures, and no check of the sign-off command has passed on it, so the
-instance's IR drop is not signed off. The worst points of the spread run on
-run 38 are in ``u_host1`` (VDD, 6.77 mV) and ``u_host3`` (VSS, 8.53 mV).
+The top's sign-off of run 41 reads VDD 4.7946% (33.6 mV) at ``u_host1``
+(197.289, 179.835) and VSS 3.3679% (23.6 mV) at ``u_host3`` (197.289, 48.891),
+the nodes where it draws those partitions' currents, against at most 2%. The
+sign-off run of record reports the item as OPEN under its row in
+``signoff/pending``, and ``signoff run --release`` reports it as FAIL on the
+same figures. Added as the two sign-off reports give them, the levels drop
+5.52% on VDD and 3.94% on VSS, over the limit of 3% on both rails, and
+``make ir-sum`` fails on runs 40 and 41. The top's share in that sum is the
+command's figure, which misses its own 2% on both rails. With the spread
+figure in its place, the levels add to 1.69% and 1.79%, within 3%. That sum
+is our addition of the two figures, and no check of the sign-off command has
+passed on it, so the instance's IR drop is not signed off. The worst points
+of the spread run on run 41 are in ``u_host1`` (VDD, 6.76 mV) and
+``u_host3`` (VSS, 8.53 mV).
 
-Sign-off gives 180.6 mW for the instance (top run 38, on the workload test at
+Sign-off gives 180.5 mW for the instance (top run 41, on the workload test at
 TT in mode ``func``), with each partition counted at the 39.8 mW of partition
-run 35. The SRAMs have only the power that their Liberty and the stated
+run 40. The SRAMs have only the power that their Liberty and the stated
 macro figures give, so the power and IR figures are estimates.
 
 Port budgets
@@ -565,8 +565,9 @@ change from the mean clock arrival on, and an output changes no earlier than
 that, so the chip meets hold with its own wires and skew. Inputs are timed as
 driven by a BUFx2_ASAP7_75t_R and outputs as loaded with 10 fF. A weaker
 driver or a larger load needs its own check. Note that the top's port
-registers do not all see the clock at the mean arrival. In run 38 they lie
-within 36.2 ps of it at SS (see Status).
+registers do not all see the clock at the mean arrival. Sign-off of run 41
+holds them within 58.8 ps of it, though its excerpts do not give the margin
+(see Status).
 
 The partition's budgets are internal to the instance, but they are what lets
 one partition netlist serve in all four places. Every partition port meets a
@@ -604,7 +605,7 @@ group of partition ports it gives the worst flat slack across the edge on
 extracted parasitics of both levels (setup at SS, hold at FF, in both modes)
 beside the worst slack that the partition's own sign-off leaves against its
 budget for the same ports. It fails on any negative flat slack, and it
-passed in both modes on runs 35 and 38:
+passed in both modes on runs 40 and 41:
 
 .. list-table::
    :header-rows: 1
@@ -615,65 +616,65 @@ passed in both modes on runs 35 and 38:
      - Flat hold, FF, worst copy
      - Partition sign-off, FF
    * - Inputs from the west stations
-     - 576.2 (``u_host2``)
-     - 608.5
-     - 3.2 (``u_host0``)
-     - 1.5
+     - 591.6 (``u_host2``)
+     - 606.6
+     - 3.1 (``u_host1``)
+     - 10.4
    * - Outputs to the east stations
-     - 742.6 (``u_host2``)
-     - 684.1
-     - 23.4 (``u_host0``)
-     - 15.9
+     - 757.6 (``u_host3``)
+     - 685.9
+     - 25.9 (``u_host1``)
+     - 8.1
    * - Walk inputs
-     - 683.7 (``u_host0``)
-     - 746.6
-     - 6.0 (``u_host3``)
-     - 11.5
+     - 801.6 (``u_host0``)
+     - 744.8
+     - 4.9 (``u_host2``)
+     - 13.0
    * - Walk outputs
-     - 767.1 (``u_host2``)
-     - 734.2
-     - 23.6 (``u_host0``)
-     - 16.1
+     - 788.2 (``u_host2``)
+     - 735.8
+     - 25.6 (``u_host1``)
+     - 9.0
    * - Invalidation output (``inv_done``)
-     - 820.0 (``u_host1``)
-     - 765.7
-     - 46.2 (``u_host0``)
-     - 23.3
+     - 843.7 (``u_host0``)
+     - 792.5
+     - 44.7 (``u_host2``)
+     - 11.8
    * - Scan inputs
-     - 557.0 (``u_host0``)
-     - 759.2
-     - 50.6 (``u_host0``)
-     - 25.6
+     - 605.8 (``u_host0``)
+     - 757.4
+     - 58.8 (``u_host0``)
+     - 27.1
    * - Scan outputs
-     - 329.2 (``u_host3``)
-     - 671.8
-     - 64.9 (``u_host1``)
-     - 19.4
+     - 326.2 (``u_host3``)
+     - 673.6
+     - 72.0 (``u_host1``)
+     - 17.9
    * - Reset input
-     - 353.9 (``u_host2``)
-     - 453.1
-     - 4.8 (``u_host3``)
-     - 27.2
+     - 376.7 (``u_host2``)
+     - 451.3
+     - 7.4 (``u_host0``)
+     - 28.8
 
 Flat slack is positive for every group of every copy, so the one partition
 netlist meets timing in all four places. The budgets themselves are not kept
 everywhere. Where the worst copy's flat slack is below the partition's own
 margin, the top uses more than its share of the budget for those ports. For
-setup at SS that is 32.3 ps on the west inputs, 62.9 ps on the walk inputs,
-202.2 and 342.6 ps on the scan inputs and outputs, and 99.2 ps on the reset.
-For hold at FF it is 5.5 ps on the walk inputs and 22.4 ps on the reset,
-both at ``u_host3``. Mode ``shift`` gives the same differences, with setup
-slack over 9 ns. The worst scan output is ``u_host3``'s, whose chains end at
-the instance's ``scan_out`` pins.
+setup at SS that is 15.0 ps on the west inputs, 151.5 and 347.5 ps on the
+scan inputs and outputs, and 74.7 ps on the reset. For hold at FF it is
+7.2 ps on the west inputs at ``u_host1``, 8.1 ps on the walk inputs at
+``u_host2`` and 21.4 ps on the reset at ``u_host0``. Mode ``shift`` gives the
+same differences, with setup slack over 9 ns. The worst scan output is
+``u_host3``'s, whose chains end at the instance's ``scan_out`` pins.
 
-In runs 35 and 38 the partition clock pins were reached at 255.5 to 263.7 ps
-at SS (mean of early and late) and 180.8 to 192.6 ps at FF, against the
+In runs 40 and 41 the partition clock pins were reached at 229.9 to 234.0 ps
+at SS (mean of early and late) and 161.7 to 166.9 ps at FF, against the
 200 ps the partition is built for. Since the partition's budgets count from
 its own registers, an arrival away from 200 ps costs no budget as long as the
 top's branches are balanced to the partitions' registers. It only moves the
-insertion, and the limit of 600 ps bounds that. In runs 35 and 38 the
-branches are balanced closely enough to meet the skew limit, with 2.6 ps to
-spare at SS (see Clock).
+insertion, and the limit of 600 ps bounds that. In runs 40 and 41 the
+branches are balanced closely enough to meet the skew limit, with 4.2 ps to
+spare at SS and 1.7 ps at FF (see Clock).
 
 What the partition's timing model leaves out
 --------------------------------------------
@@ -689,8 +690,8 @@ partition's netlist at the top and are handed off with it. They leave out:
   arcs start at the partition's clock pin with no source latency and include
   the partition's tree, and the mean arrival at its registers from the clock
   pin is written beside the views for the top's tree to balance against
-  (223.5 ps at SS and 146.7 ps at FF beside the views of run 35). Flat timing
-  of runs 35 and 38 reads 238.2 to 245.3 ps at SS and 154.0 to 157.3 ps at FF
+  (223.5 ps at SS and 146.7 ps at FF beside the views of run 40). Flat timing
+  of runs 40 and 41 reads 241.2 to 245.3 ps at SS and 155.5 to 157.3 ps at FF
   for the same figure, depending on the copy.
 - How the partition's own first stages respond to the edge at its clock pin.
   In run 37 a buffer right at ``u_host0/clk`` drove the pin with a sharper
@@ -712,14 +713,14 @@ partition's netlist at the top and are handed off with it. They leave out:
 
 ``make budget-contexts`` also times the top alone on the views and compares
 each partition pin with flat timing. Over the 1,764 pins that both time on
-runs 35 and 38, the view's setup slack at SS less the flat one ran from
--35.0 ps (``u_host3/scan_out[1]``) to +92.9 ps (``u_host0/scan_in[7]``), and
-its hold slack at FF less the flat one from -5.6 ps (``u_host0/scan_in[5]``)
-to +36.1 ps (``u_host3/scan_out[1]``). A positive figure means that the view
+runs 40 and 41, the view's setup slack at SS less the flat one ran from
+-36.4 ps (``u_host3/scan_out[1]``) to +86.2 ps (``u_host3/scan_in[7]``), and
+its hold slack at FF less the flat one from -6.1 ps (``u_host0/scan_in[4]``)
+to +34.1 ps (``u_host3/scan_out[1]``). A positive figure means that the view
 is the more optimistic. At the two worst hold pins of each copy, one input
-and one output, the view was 15.5 to 20.4 ps more optimistic than flat
+and one output, the view was 15.5 to 20.3 ps more optimistic than flat
 timing. That is more than the 16 ps that the ECO allows for at all of them
-but ``u_host1/lookup_header[3]``, and flat hold met all the same.
+but ``u_host1/lookup_header[61]``, and flat hold met all the same.
 
 Memory side
 -----------
@@ -794,18 +795,14 @@ that sign-off timed, taken from its run folders under ``build/signoff``.
        with the commit and both levels' sign-off verdicts
      - ``make handoff`` (``mk/release.mk``)
 
-The chain that made run 38 ended with ``make handoff``, which wrote 36 files.
-Its manifest names the runs as "runs 35 and 38" and gives the verdicts as
-PASS for ``ptc_host`` and FAIL for ``ptc_top``. The FAIL is that of the
-top's sign-off inside the chain, which failed only on the two pending rows
-with nothing failing under them (see Status), and the top's verdict
-on the same databases is now SIGNOFF OPEN. Either way the set is the one to
-integrate with but not a signed-off release. The manifest gives the commit
-as 0285c5f-dirty, because the working copy held edits made after the build
-stages had run. None of them touched the committed constraints, whose sha1
-in the manifest match the files of commit 0285c5f. The two pin orders had
-just been written again from runs 35 and 38 by ``make handoff-pins``, and
-only their first line, which names the runs, changed.
+In the chain of runs 40 and 41, ``make handoff-pins`` and ``make handoff``
+both passed. The manifest lists 36 files and records ``ptc_host`` PASS and
+``ptc_top`` OPEN. It names the commit as d149365-dirty, because ``make
+handoff-pins`` had just rewritten the first lines of the committed pin orders
+in the checkout. The set is the one to integrate with, and the one of release
+1.0, but not a signed-off release.
+The two pin orders written again from runs 40 and 41 differ from those of
+runs 35 and 38 only in their first line, which names the runs.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the registers. They take it from the signoff command's Tcl

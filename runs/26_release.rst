@@ -96,6 +96,12 @@ listed 23 of the top's sinks outside the skew window at FF and four clock
 pins over its 72 ps slew guard at SS. Sign-off's clock checks pass on the
 result (slew 52.6 ps at TT against 60).
 
+The top's hold margin is set by these two steps. The timing ECO repairs hold
+to 5 ps in its own session (``ECO_HOLD_MARGIN``), and the threshold-voltage
+ECO takes a round of swaps only while its flat probe keeps every hold path
+at 3 ps or more (``--hold-margin`` of ``flow/scripts/top_swap.py``). Sign-off
+reads +3.1 ps at FF.
+
 Sign-off
 --------
 

@@ -129,8 +129,11 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   worst hold 3.11 ps in its probe), and its own guards still listed 23 of the
   top's sinks outside its skew window at FF and four clock pins over its
   72 ps slew guard at SS; sign-off's clock checks pass (runs/26_release.rst).
-- Hold at the top is +3.1 ps at FF in sign-off and flat timing, the 3 ps
-  margin that the timing ECO and the threshold-voltage ECO keep, and no more.
+- Hold at the top is +3.1 ps at FF in sign-off and flat timing, and no more.
+  The timing ECO repairs hold to 5 ps in its session (`ECO_HOLD_MARGIN`); the
+  threshold-voltage ECO then slows clock branches for skew and takes a round
+  of swaps only while its flat probe keeps every hold path at 3 ps or more
+  (`flow/scripts/top_swap.py`, `--hold-margin`), which is the margin left.
 - The top's sign-off draws the partitions' current from the partition's own
   sign-off run in `build/signoff/ptc_host`. Run without it, as the first
   attempt at run 41's sign-off was, it counts each partition at 0 mW with
