@@ -1,9 +1,10 @@
 // Directory-entry cache shared by the four hosts: two ways of 256 entries,
 // tagged by host and directory entry address, with valid bits in flops.
 // We serve one level-1 lookup at a time and return either the cached entry
-// or a walk read for the arbiter. Every read that we issue holds a place in
-// the read table until its response, which is filled when present and when
-// the cache generation has not changed since the read was issued.
+// or a walk read for the arbiter. Every read that we issue holds the place of
+// its host and entry in the read table until its response, which is filled
+// when present and when the cache generation has not changed since the read
+// was issued.
 module ptc_dir_cache
   import ptc_pkg::*;
 (
@@ -56,7 +57,7 @@ module ptc_dir_cache
   end
 
   localparam int CACHE_WAYS = 2;
-  localparam int READS = 16;
+  localparam int READS = HOSTS * MISS_ENTRIES;
   localparam int TAG_WIDTH = 2 + ADDR_BITS - 11;
 
   typedef enum logic [2:0] {
@@ -201,7 +202,6 @@ module ptc_dir_cache
   logic [CACHE_WAYS-1:0]     way_hit;
   logic                      result_hit;
   logic [LEAF_BASE_BITS-1:0] result_leaf;
-  logic                      read_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,72 +272,54 @@ module ptc_dir_cache
   assign hit_entry = request_entry;
   assign hit_leaf = result_leaf;
 
-  // A miss waits while the read table is full, so that every present
-  // response can be filled.
-  assign miss_valid = (state == RESULT) & ~result_hit & ~read_full;
+  assign miss_valid = (state == RESULT) & ~result_hit;
   assign miss_host = request_host;
   assign miss_entry = request_entry;
   assign miss_addr = request_addr;
 
-  // read table, one place per read in flight
+  // Read table, one place per host and entry. A walk has at most one read
+  // out, so its place is always free when it misses here.
+  localparam int PLACE_BITS = $clog2(READS);
+
   logic [READS-1:0]           read_valid;
-  logic [1:0]                 read_host [READS];
-  logic [MISS_ENTRY_BITS-1:0] read_entry [READS];
   logic [ADDR_BITS-1:3]       read_addr [READS];
   logic [READS-1:0]           read_generation;
-  logic [READS-1:0]           read_match;
-  logic [READS-1:0]           read_free;
-  logic [READS-1:0]           read_allocate;
+  logic [PLACE_BITS-1:0]      request_place;
+  logic [PLACE_BITS-1:0]      response_place;
 
-  for (genvar s = 0; s < READS; s++) begin : g_match
-    assign read_match[s] = read_valid[s] & (read_host[s] == response_host) & (read_entry[s] == response_entry);
-  end
-
-  assign read_full = read_valid == '1;
-  assign read_free = ~read_valid;
-  assign read_allocate = {READS{miss_taken}} & read_free & (~read_free + 1'b1);
+  assign request_place = PLACE_BITS'(request_host * MISS_ENTRIES + request_entry);
+  assign response_place = PLACE_BITS'(response_host * MISS_ENTRIES + response_entry);
   assign old_reads = (read_valid & (read_generation ^ {READS{generation}})) != '0;
 
   for (genvar s = 0; s < READS; s++) begin : g_read
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_valid[s] <= 1'b0;
-      end else if (read_allocate[s]) begin
+      end else if (miss_taken && request_place == PLACE_BITS'(s)) begin
         read_valid[s] <= 1'b1;
-      end else if (response_valid & read_match[s]) begin
+      end else if (response_valid && response_place == PLACE_BITS'(s)) begin
         read_valid[s] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_allocate[s]) begin
-        read_host[s] <= request_host;
-        read_entry[s] <= request_entry;
+      if (miss_taken && request_place == PLACE_BITS'(s)) begin
         read_addr[s] <= request_addr;
         read_generation[s] <= generation;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) (read_match & (read_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(miss_taken && read_full));
-  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(response_valid && read_match == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(miss_taken && read_valid[request_place]));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(response_valid && !read_valid[response_place]));
 
   // fill on a present response of the current generation
   logic                 fill_next;
   logic [ADDR_BITS-1:3] matched_addr;
   logic                 matched_generation;
 
-  always_comb begin
-    matched_addr = '0;
-    matched_generation = 1'b0;
-    for (int s = 0; s < READS; s++) begin
-      if (read_match[s]) begin
-        matched_addr = matched_addr | read_addr[s];
-        matched_generation = matched_generation | read_generation[s];
-      end
-    end
-  end
+  assign matched_addr = read_addr[response_place];
+  assign matched_generation = read_generation[response_place];
 
   assign fill_next = response_valid & ~response_error & response_present & (matched_generation == generation) & ~clear;
 

@@ -28,7 +28,11 @@ module ptc_egress
   output logic [HEADER_BITS-1:0]            host_req_header,
   output logic [1:0]                        host_req_host,
   output logic [15:0]                       host_req_domain,
-  output logic [2:0]                        host_req_status
+  output logic [2:0]                        host_req_status,
+
+  // queue behind the east port register, for the invalidation completion
+  output logic [$clog2(EGRESS_DEPTH)-1:0]   queued,
+  output logic                              queued_pull
 );
 
   // Checks start once the reset has acted. Before the first edge every
@@ -168,6 +172,9 @@ module ptc_egress
   end
 
   assign {host_req_header, host_req_domain, host_req_status, host_req_host} = head_entry;
+
+  assign queued = queue_count;
+  assign queued_pull = queue_pull;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

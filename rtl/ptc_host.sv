@@ -144,6 +144,10 @@ module ptc_host
   logic [DIR_BASE_BITS-1:0]               wait_dir_base;
   logic                                   wait_empty;
   logic                                   wait_filter;
+  logic                                   wait_old;
+  logic                                   old_waiting;
+  logic                                   marking;
+  logic                                   match_old;
   logic [MISS_ENTRIES-1:0]                list_busy;
   logic [MISS_ENTRIES-1:0]                list_ready;
   logic                                   replay_wanted;
@@ -278,12 +282,17 @@ module ptc_host
   // list while the wait list holds headers, so one key never splits out of
   // order. A new hit that may share its key with a waiting header joins the
   // wait list behind it. The head itself is older than every waiting header,
-  // so the filter does not hold back its relookup.
+  // so the filter does not hold back its relookup. A head that an
+  // invalidation left waiting starts a walk only as a stale entry, and only
+  // once no stale entry of its key is left.
+  logic                        old_head;
+
   assign ordered = wait_empty | relookup5;
+  assign old_head = relookup5 & wait_old;
   assign match_any = |match_current;
   assign rule_join = lookup5 & ordered & match_any;
   assign rule_hit = lookup5 & ~rule_join & hit & ~match_any & (relookup5 | ~wait_filter);
-  assign rule_new = lookup5 & ~rule_join & ~hit & ordered & free_any;
+  assign rule_new = lookup5 & ~rule_join & ~hit & ordered & free_any & ~(old_head & match_old);
   assign rule_wait = lookup5 & ~rule_join & ~rule_hit & ~rule_new;
 
   // replay the head of the lowest released entry with parked headers
@@ -371,11 +380,11 @@ module ptc_host
     end
   end
 
-  // invalidation done once no stale entry is left
+  // invalidation done once no stale entry and no old waiting header is left
   logic                        inv_pending;
   logic                        inv_finish;
 
-  assign inv_finish = inv_pending & ~(|(live & stale));
+  assign inv_finish = inv_pending & ~(|(live & stale)) & ~old_waiting & ~marking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,10 +423,12 @@ module ptc_host
     .early_key      (slot4_header[KEY_BITS-1:0]),
     .compare_key    (slot5_header[KEY_BITS-1:0]),
     .match_current  (match_current),
+    .match_old      (match_old),
     .free_any       (free_any),
     .free_entry     (free_entry),
     .reserved_ways  (reserved_ways),
     .allocate       (rule_new),
+    .allocate_stale (old_head),
     .allocate_way   (victim_way),
     .hold           (match_current & {MISS_ENTRIES{lookup5}}),
     .stale_all      (inv_all5),
@@ -495,6 +506,11 @@ module ptc_host
     .early_key        (slot4_header[KEY_BITS-1:0]),
     .decide_key       (slot5_header[KEY_BITS-1:0]),
     .wait_filter      (wait_filter),
+    .mark_all         (inv_all5),
+    .mark_key         (inv_key5),
+    .marking          (marking),
+    .wait_old         (wait_old),
+    .old_waiting      (old_waiting),
     .wait_empty       (wait_empty),
     .list_busy        (list_busy),
     .list_ready       (list_ready),

@@ -1,11 +1,13 @@
 // West side of the instance: west port, binding table and west stations.
-// A header is accepted only while every partition has a park credit and the
-// egress buffer has a place for it, so nothing behind the west port ever
-// stalls. Fills, replays, relookups, binding accesses and invalidations ask
-// for a gap, and we grant one a cycle in round-robin order ahead of headers.
-// No header is accepted while a partition drains a released entry, nor from
-// the second edge after an invalidation is accepted until its slot has been
-// sent.
+// A header enters the stream only with a park credit of its own host, which
+// a copy of each binding's host in flops gives on the accepting edge, and
+// only while the egress buffer has a place for it, so nothing behind the west
+// port ever stalls. A header whose host has no credit waits in the hold
+// register with the port closed. Fills, replays, relookups, binding accesses
+// and invalidations ask for a gap, and we grant one a cycle in round-robin
+// order ahead of headers. No header is accepted while a partition drains a
+// released entry, nor from the second edge after an invalidation is accepted
+// until its slot has been sent.
 module ptc_ingress
   import ptc_pkg::*;
 (
@@ -97,7 +99,6 @@ module ptc_ingress
   logic [1:0]             hold;
   logic [HOSTS-1:0][PARK_BITS-1:0] park_count;
   logic [EGRESS_BITS-1:0] egress_count;
-  logic [HOSTS-1:0]       park_return;
   logic                   bind_busy;
   logic [REQUESTERS-1:0]  rr_mask;
   logic [255:0]           bound;
@@ -111,13 +112,62 @@ module ptc_ingress
   logic [REQUESTERS-1:0]  grant;
   logic                   gap_credit;
   logic [1:0]             hold_next;
-  logic                   park_ok;
   logic                   egress_ok;
+  logic                   take;
   logic [HOSTS-1:0]       grant_mask;
   logic [2:0]             grant_kind;
 
   assign accept = ready_q & dev_req_valid;
   assign dev_req_ready = ready_q;
+
+  // Host of each bus, 0 when unbound, as the binding table gives it. It is
+  // written on the edge that grants the binding write, so a header accepted
+  // from then on reads the same binding here and in the SRAM.
+  logic [255:0][1:0] bus_host;
+  logic [1:0]        accept_host;
+  logic              accept_credit;
+  logic              accept_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_host <= '0;
+    end else if (grant[BIND_INDEX] && bind_write) begin
+      bus_host[bind_bus] <= bind_wdata[0] ? bind_wdata[2:1] : 2'd0;
+    end
+  end
+
+  assign accept_host = bus_host[dev_req_header[15:8]];
+  assign accept_credit = park_count[accept_host] != '0;
+  assign accept_held = accept & ~accept_credit;
+
+  // Hold register, for a header whose host had no park credit. It enters
+  // the stream ahead of any gap once its host has one, and binding accesses
+  // wait meanwhile, so that it reads the binding that gave it its host.
+  logic                   held;
+  logic                   held_next;
+  logic [1:0]             held_host;
+  logic [HEADER_BITS-1:0] held_header;
+  logic                   release_held;
+
+  assign release_held = held & (park_count[held_host] != '0) & (egress_count != '0) & grant_allowed & ~drain_hold;
+  assign held_next = (held & ~release_held) | accept_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held_host <= accept_host;
+      held_header <= dev_req_header;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && held));
 
   // Pending gap requests, counted per partition and kind. A partition asks
   // for at most one fill per entry, one replay per parked header and one
@@ -166,7 +216,14 @@ module ptc_ingress
   assign needs_credit[INV_INDEX] = 1'b0;
 
   // round-robin grant
-  assign eligible = pending & ~(needs_credit & {REQUESTERS{egress_count == '0}}) & {REQUESTERS{grant_allowed}};
+  logic [REQUESTERS-1:0] blocked;
+
+  always_comb begin
+    blocked = needs_credit & {REQUESTERS{egress_count == '0}};
+    blocked[BIND_INDEX] = held;
+  end
+
+  assign eligible = pending & ~blocked & {REQUESTERS{grant_allowed & ~release_held}};
   assign eligible_masked = eligible & rr_mask;
 
   always_comb begin
@@ -223,34 +280,29 @@ module ptc_ingress
     end
   end
 
-  // park credits
-  always_comb begin
-    park_ok = 1'b1;
-    for (int p = 0; p < HOSTS; p++) begin
-      if (accept) begin
-        park_ok = park_ok & (park_count[p] >= PARK_BITS'(2));
-      end else begin
-        park_ok = park_ok & (park_count[p] != '0);
-      end
-    end
-  end
+  // park credits, taken by a header entering the stream from its host
+  logic [HOSTS-1:0] park_take;
 
   for (genvar p = 0; p < HOSTS; p++) begin : g_park
+    assign park_take[p] = ((accept & accept_credit & (accept_host == 2'(p))) | (release_held & (held_host == 2'(p))));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         park_count[p] <= PARK_BITS'(PARK_SLOTS);
       end else begin
-        park_count[p] <= park_count[p] - PARK_BITS'(accept) + PARK_BITS'(park_return[p]) + PARK_BITS'(result_seen[p]);
+        park_count[p] <= park_count[p] - PARK_BITS'(park_take[p]) + PARK_BITS'(result_seen[p]);
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && park_count[p] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(park_take[p] && park_count[p] == '0));
     assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) park_count[p] <= PARK_BITS'(PARK_SLOTS));
   end
 
-  // egress credits
+  // egress credits, taken by every slot that carries a header or may bring one
+  assign take = (accept & accept_credit) | gap_credit | release_held;
+
   always_comb begin
-    if (accept | gap_credit) begin
+    if (accept | gap_credit | release_held) begin
       egress_ok = egress_count >= EGRESS_BITS'(2);
     end else begin
       egress_ok = egress_count != '0;
@@ -266,16 +318,17 @@ module ptc_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_count <= EGRESS_BITS'(EGRESS_DEPTH);
-    end else if (accept | gap_credit) begin
+    end else if (take) begin
       egress_count <= egress_returned - 1'b1;
     end else begin
       egress_count <= egress_returned;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !((accept || gap_credit) && egress_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(take && egress_count == '0));
   assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) egress_count <= EGRESS_BITS'(EGRESS_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && grant != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(release_held && (accept || grant != '0)));
 
   // The ready register looks one acceptance ahead, so a credit taken on this
   // edge is already missing from the counts it compares. The invalidation
@@ -284,7 +337,7 @@ module ptc_ingress
   // header taken on the first edge still reads the old translation.
   // Grants are allowed exactly in the cycles where the port is not ready, and
   // a copy of that register keeps the grant logic off the port's fanout.
-  assign ready_next = (pending_after == '0) & (hold_next == 2'd0) & park_ok & egress_ok & ~drain_hold;
+  assign ready_next = (pending_after == '0) & (hold_next == 2'd0) & egress_ok & ~drain_hold & ~held_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,10 +366,10 @@ module ptc_ingress
       s0_bind <= 1'b0;
       s0_credit <= 1'b0;
     end else begin
-      s0_header_valid <= accept;
+      s0_header_valid <= (accept & accept_credit) | release_held;
       s0_gap_valid <= grant_mask != '0;
       s0_bind <= grant[BIND_INDEX];
-      s0_credit <= accept | gap_credit;
+      s0_credit <= take;
     end
   end
 
@@ -326,7 +379,9 @@ module ptc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (ready_q) begin
+    if (release_held) begin
+      s0_header <= held_header;
+    end else if (ready_q) begin
       s0_header <= dev_req_header;
     end else if (grant[INV_INDEX]) begin
       s0_header[KEY_BITS-1:0] <= inv_slot_key_value;
@@ -412,14 +467,16 @@ module ptc_ingress
     assign slot_target[p] = (s1_header_valid & (header_host == 2'(p))) | (s1_gap_valid & s1_mask[p]);
   end
 
-  // three park credits come back once the host is known
+  // the host of the credit is the host of the binding read here
+  logic [1:0] s0_host;
+  logic [1:0] s1_host;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_return <= '0;
-    end else begin
-      park_return <= {HOSTS{s1_header_valid}} & ~slot_target;
-    end
+    s0_host <= release_held ? held_host : accept_host;
+    s1_host <= s0_host;
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(s1_header_valid && header_host != s1_host));
 
   // west stations
   for (genvar p = 0; p < HOSTS; p++) begin : g_station

@@ -3,7 +3,8 @@
 // registered request also stops the west port until the slot is sent. The
 // completion waits until every targeted partition has
 // reported its clear done through the east stations and no level-1 read of
-// the old cache generation is outstanding.
+// the old cache generation is outstanding, and then until every header that
+// was behind the east port register at that point has been loaded into it.
 module ptc_invalidate
   import ptc_pkg::*;
 (
@@ -33,7 +34,11 @@ module ptc_invalidate
   input  logic                slot_sent,
 
   // partitions
-  input  logic [HOSTS-1:0]    part_done
+  input  logic [HOSTS-1:0]    part_done,
+
+  // egress queue behind the east port register
+  input  logic [$clog2(EGRESS_DEPTH)-1:0] egress_queued,
+  input  logic                egress_pull
 );
 
   // Checks start once the reset has acted. Before the first edge every
@@ -50,6 +55,7 @@ module ptc_invalidate
     IDLE,
     SLOT,
     DRAIN,
+    EGRESS,
     COMPLETE
   } state_t;
 
@@ -58,6 +64,19 @@ module ptc_invalidate
   logic             drained;
   logic [HOSTS-1:0] done_station;
   logic [HOSTS-1:0] done_seen;
+
+  // Headers ahead of the done pulses, counted once. Headers merged later did
+  // not use the old translation, so steady traffic never holds the completion.
+  localparam int QUEUED_BITS = $clog2(EGRESS_DEPTH);
+
+  logic [QUEUED_BITS-1:0] ahead;
+  logic [QUEUED_BITS-1:0] queued_left;
+  logic [QUEUED_BITS-1:0] ahead_left;
+  logic                   complete_next;
+
+  assign queued_left = egress_queued - QUEUED_BITS'(egress_pull);
+  assign ahead_left = ahead - QUEUED_BITS'(egress_pull);
+  assign complete_next = (state == DRAIN & drained & queued_left == '0) | (state == EGRESS & ahead_left == '0);
 
   assign accept = inv_req_valid & inv_req_ready;
   assign drained = ((done_seen & slot_mask) == slot_mask) & ~cache_old_reads;
@@ -94,6 +113,11 @@ module ptc_invalidate
         end
         DRAIN: begin
           if (drained) begin
+            state <= queued_left == '0 ? COMPLETE : EGRESS;
+          end
+        end
+        EGRESS: begin
+          if (ahead_left == '0) begin
             state <= COMPLETE;
           end
         end
@@ -108,6 +132,14 @@ module ptc_invalidate
 
   assign slot_req = state == SLOT;
 
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      ahead <= queued_left;
+    end else if (egress_pull) begin
+      ahead <= ahead_left;
+    end
+  end
+
   // Ready and completion come straight from flops because of the port budget.
   // The clear leaves a flop of its own, since it fans out to 512 valid bits.
   // All three also clear on the synchronizer's output, which asserts two
@@ -120,7 +152,7 @@ module ptc_invalidate
     end else begin
       cache_clear <= accept;
       inv_req_ready <= (state == IDLE & ~accept) | (state == COMPLETE & inv_cpl_ready);
-      inv_cpl_valid <= (state == DRAIN & drained) | (state == COMPLETE & ~inv_cpl_ready);
+      inv_cpl_valid <= complete_next | (state == COMPLETE & ~inv_cpl_ready);
     end
   end
 
@@ -145,5 +177,6 @@ module ptc_invalidate
 
   assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && state != IDLE));
   assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) (done_station & ~slot_mask) == '0 || state == IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(state == EGRESS && ahead == '0));
 
 endmodule

@@ -18,12 +18,14 @@ module ptc_miss_file
   input  logic [KEY_BITS-1:0]                 early_key,
   input  logic [KEY_BITS-1:0]                 compare_key,
   output logic [ENTRIES-1:0]                  match_current,
+  output logic                                match_old,
   output logic                                free_any,
   output logic [ENTRY_BITS-1:0]               free_entry,
   output logic [WAYS-1:0]                     reserved_ways,
 
   // decision at edge 6
   input  logic                                allocate,
+  input  logic                                allocate_stale,
   input  logic [1:0]                          allocate_way,
   input  logic [ENTRIES-1:0]                  hold,
   input  logic                                stale_all,
@@ -100,6 +102,7 @@ module ptc_miss_file
   end
 
   assign stale_retiring = retire[stale_entry];
+  assign match_old = |match_stale;
 
   // Ways reserved in the set of the slot, by current entries that may still
   // fill. The set compare runs a stage early like the key compare.
@@ -164,7 +167,7 @@ module ptc_miss_file
       for (int e = 0; e < ENTRIES; e++) begin
         if (allocate && free_entry == ENTRY_BITS'(e)) begin
           entry_live[e] <= 1'b1;
-          entry_stale[e] <= 1'b0;
+          entry_stale[e] <= allocate_stale;
           entry_released[e] <= 1'b0;
           entry_waits[e] <= (|match_stale) & ~stale_retiring;
         end else begin
@@ -202,5 +205,7 @@ module ptc_miss_file
     (match_stale & (match_stale - ENTRIES'(1))) == '0);
   assert property (@(posedge clk) disable iff (!rst_n)
     !(allocate && !free_any));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(allocate && allocate_stale && match_old));
 
 endmodule

@@ -3,7 +3,10 @@
 // headers that found no entry to wait behind. The decision at edge 6 registers
 // one list operation, and we carry it out in the next cycle, reading a leaving
 // header for the output register at edge 7. Counts are exported as they will
-// be after that operation, which is what the next decision must see.
+// be after that operation, which is what the next decision must see. Every
+// slot of the wait list is compared with the key of each new header, so that
+// a hit waits only behind a header of its own key, and an invalidation marks
+// the waiting headers that it covers as old.
 module ptc_park_buffer
   import ptc_pkg::*;
 #(
@@ -40,6 +43,13 @@ module ptc_park_buffer
   input  logic [KEY_BITS-1:0]           decide_key,
   output logic                          wait_filter,
 
+  // invalidation at stage 5, and the old headers that it leaves waiting
+  input  logic                          mark_all,
+  input  logic                          mark_key,
+  output logic                          marking,
+  output logic                          wait_old,
+  output logic                          old_waiting,
+
   // list state after the pending operation; a list that only the pending
   // operation fills is not ready for a replay yet
   output logic                          wait_empty,
@@ -59,6 +69,8 @@ module ptc_park_buffer
   logic [SLOTS-1:0][DIR_BASE_BITS-1:0]  slot_dir_base;
   logic [SLOTS-1:0][SLOT_BITS-1:0]      slot_next;
   logic [SLOTS-1:0]                     slot_free;
+  logic [SLOTS-1:0]                     slot_waiting;
+  logic [SLOTS-1:0]                     slot_old;
 
   // lists
   logic [ENTRIES-1:0][SLOT_BITS-1:0]    list_head;
@@ -92,17 +104,16 @@ module ptc_park_buffer
   logic                                 park_any;
   logic [COUNT_BITS-1:0]                replay_added;
 
-  // waiting-key filter
-  localparam int FILTER_BUCKETS = 16;
-  logic [FILTER_BUCKETS-1:0][COUNT_BITS-1:0] filter_count;
-  logic [3:0]                           early_bucket;
-  logic [3:0]                           decide_bucket;
-  logic                                 filter_zero;
-  logic                                 filter_one;
-  logic                                 filter_same;
-
-  assign early_bucket = 4'(set_index(early_key));
-  assign decide_bucket = 4'(set_index(decide_key));
+  // key compare against the wait list
+  logic [SLOTS-1:0]                     slot_equal;
+  logic [SLOTS-1:0]                     wait_head_bit;
+  logic [KEY_BITS-1:0]                  compare_key;
+  logic [KEY_BITS-1:0]                  mark_value;
+  logic                                 mark_all_q;
+  logic                                 mark_key_q;
+  logic                                 filter_rest;
+  logic                                 filter_head;
+  logic                                 filter_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,37 +175,55 @@ module ptc_park_buffer
   assign wait_key = KEY_BITS'(slot_header[wait_head]);
   assign wait_dir_base = slot_dir_base[wait_head];
 
-  // Waiting-key filter: headers in the wait list, counted by set index bits
-  // 3:0 at the decision edge. It is read a stage early and corrected for the
-  // decision of the slot ahead, which is the pending operation.
+  // Waiting-key filter. The stage-4 key is compared with every waiting slot,
+  // with the header that the pending operation parks, and with the slot being
+  // decided. At stage 5 the head's match is dropped if the pending operation
+  // takes it out, and the slot ahead counts if it joins the wait list. Only a
+  // relookup pops the head and one is in flight at a time, so the head of
+  // this cycle is the only slot that may leave before the decision.
+  always_comb begin
+    wait_head_bit = '0;
+    wait_head_bit[wait_head] = 1'b1;
+  end
+
+  // The cycle after an invalidation slot is decided brings no slot to stage
+  // 4, so the compare takes the invalidated key then.
+  assign compare_key = mark_key_q ? mark_value : early_key;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_compare
+    assign slot_equal[s] = slot_header[s][KEY_BITS-1:0] == compare_key;
+  end
+
+  always_ff @(posedge clk) begin
+    filter_rest <= ((slot_waiting & slot_equal & ~wait_head_bit) != '0)
+                   | (op_park_wait & (park_header[KEY_BITS-1:0] == early_key));
+    filter_head <= (slot_waiting & slot_equal & wait_head_bit) != '0 && !pop_wait;
+    filter_ahead <= decide_key == early_key;
+  end
+
+  assign wait_filter = filter_rest | (filter_head & ~pop_wait) | (op_park_wait & filter_ahead);
+
+  // Old headers. The slot ahead of an invalidation slot has parked by the
+  // next cycle, and it is marked with the rest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filter_count <= '0;
+      mark_all_q <= 1'b0;
+      mark_key_q <= 1'b0;
     end else begin
-      for (int b = 0; b < FILTER_BUCKETS; b++) begin
-        if (park_wait && decide_bucket == 4'(b)) begin
-          filter_count[b] <= filter_count[b] + 1'b1;
-        end else if ((move_wait || leave_wait) && decide_bucket == 4'(b)) begin
-          filter_count[b] <= filter_count[b] - 1'b1;
-        end
-      end
+      mark_all_q <= mark_all;
+      mark_key_q <= mark_key;
     end
   end
 
   always_ff @(posedge clk) begin
-    filter_zero <= filter_count[early_bucket] == '0;
-    filter_one <= filter_count[early_bucket] == COUNT_BITS'(1);
-    filter_same <= early_bucket == decide_bucket;
-  end
-
-  always_comb begin
-    wait_filter = 1'b1;
-    if (filter_zero) begin
-      wait_filter = filter_same & op_park_wait;
-    end else if (filter_one) begin
-      wait_filter = ~(filter_same & pop_wait);
+    if (mark_key) begin
+      mark_value <= decide_key;
     end
   end
+
+  assign marking = mark_all_q | mark_key_q;
+  assign wait_old = slot_old[wait_head];
+  assign old_waiting = slot_old != '0;
 
   // counts after the pending operation
   always_comb begin
@@ -229,6 +258,8 @@ module ptc_park_buffer
       list_count <= '0;
       wait_count <= '0;
       slot_free <= '1;
+      slot_waiting <= '0;
+      slot_old <= '0;
     end else begin
       list_count <= list_count_next;
       wait_count <= wait_count_next;
@@ -237,6 +268,16 @@ module ptc_park_buffer
           slot_free[s] <= 1'b0;
         end else if (leave_any && leave_slot == SLOT_BITS'(s)) begin
           slot_free[s] <= 1'b1;
+        end
+        if (op_park_wait && free_slot == SLOT_BITS'(s)) begin
+          slot_waiting[s] <= 1'b1;
+        end else if (pop_wait && wait_head == SLOT_BITS'(s)) begin
+          slot_waiting[s] <= 1'b0;
+        end
+        if (pop_wait && wait_head == SLOT_BITS'(s)) begin
+          slot_old[s] <= 1'b0;
+        end else if (slot_waiting[s] && (mark_all_q || (mark_key_q && slot_equal[s]))) begin
+          slot_old[s] <= 1'b1;
         end
       end
     end
@@ -311,5 +352,11 @@ module ptc_park_buffer
     !(pop_wait && wait_count == '0));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(replay_requested && replay_owed == '0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $countones(slot_waiting) == wait_count);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (slot_old & ~slot_waiting) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(marking && (park_any || pop_wait || leave_any)));
 
 endmodule

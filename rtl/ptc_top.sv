@@ -320,6 +320,9 @@ module ptc_top
   );
 
   // egress
+  logic [$clog2(EGRESS_DEPTH)-1:0] egress_queued;
+  logic                            egress_pull;
+
   ptc_egress u_egress (
     .clk                 (clk),
     .rst_n               (top_rst_n),
@@ -337,7 +340,9 @@ module ptc_top
     .host_req_header     (host_req_header),
     .host_req_host       (host_req_host),
     .host_req_domain     (host_req_domain),
-    .host_req_status     (host_req_status)
+    .host_req_status     (host_req_status),
+    .queued              (egress_queued),
+    .queued_pull         (egress_pull)
   );
 
   // walk arbiter and directory-entry cache
@@ -460,7 +465,9 @@ module ptc_top
     .slot_key       (inv_slot_key),
     .slot_key_value (inv_slot_key_value),
     .slot_sent      (inv_slot_sent),
-    .part_done      (inv_done)
+    .part_done      (inv_done),
+    .egress_queued  (egress_queued),
+    .egress_pull    (egress_pull)
   );
 
   // registers
