@@ -287,7 +287,8 @@ Binding table
 -------------
 
 Each bus number has one binding. After reset every binding is invalid, and a
-header of an unbound bus leaves with ``UNBOUND``.
+header of an unbound bus leaves with ``UNBOUND``. A binding whose valid bit is
+0 reads as 0.
 
 .. list-table:: Binding word, at ``0x400 + 4 x bus``
    :header-rows: 1
@@ -311,8 +312,8 @@ Registers
 The register block is an AHB-Lite subordinate on ``clk``. Only word transfers
 (``ahb_hsize`` = 2) to word-aligned addresses are accepted. Any other size, an
 unaligned address, or any selected transfer while the block is in reset gets
-the two-cycle ERROR response. Addresses that the table does not name read 0,
-ignore writes and respond OKAY.
+the two-cycle ERROR response. Addresses that the table does not name read 0.
+A write to one of them, or to ``PARAMS``, is ignored and responds OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +329,12 @@ ignore writes and respond OKAY.
    * - 0x010 + 4h
      - ``HIT_COUNT[h]``
      - RW
-     - Headers of host h that left translated from a cache hit; wraps
+     - Headers of host h that left translated from a cache hit; 32 bits,
+       wraps
    * - 0x020 + 4h
      - ``WALK_COUNT[h]``
      - RW
-     - Walks started by host h; wraps
+     - Walks started by host h; 32 bits, wraps
    * - 0x400 + 4b
      - ``BINDING[b]``
      - RW
@@ -340,9 +342,10 @@ ignore writes and respond OKAY.
 
 A write of a counter sets it to the written value. A counter that is written
 and incremented in one cycle takes the written value. Binding reads and writes
-share the binding SRAM with the header stream, so they add wait states
-(HREADYOUT low) until the ingress gives them a slot. A binding write counts as
-done, for the order rules below, on the edge where HREADYOUT rises.
+share the binding SRAM with the header stream. They always have at least one
+wait state (HREADYOUT low) and then wait until the ingress gives them a slot.
+A binding write counts as done, for the order rules below, on the edge where
+HREADYOUT rises.
 
 Flow of a request
 -----------------
@@ -355,20 +358,24 @@ buffer of the host until the walk ends. Headers that arrive while a walk of
 their key is in progress wait behind it, hit or miss, and leave in arrival
 order with its result.
 
-With ``host_req_ready`` held high, a hit that meets no walk of its key is
-loaded into the east port register nine cycles after the edge that accepted
-it. The instance takes one header a cycle as long as the hits meet no walk. The west
-port lowers ``dev_req_ready`` for a cycle whenever it needs a slot for other
-work: a table fill, a parked header leaving, a waiting header looked up
-again, a binding access, or an invalidation, which takes four slots. It also stays low while the headers
-parked behind a finished walk leave, and from the second edge after an
-invalidation is accepted until that invalidation has entered the stream.
+With ``host_req_ready`` held high and no earlier header waiting in the
+egress buffer, a hit that meets no walk of its key is loaded into the east
+port register nine cycles after the edge that accepted it. The instance takes
+one header a cycle as long as the hits meet no walk. The west port lowers
+``dev_req_ready`` for a cycle whenever it needs a slot for other work: a table
+fill, a parked header leaving, a waiting header looked up again, a binding
+access, or an invalidation, which takes four slots. It also stays low while
+the headers parked behind a finished walk leave, and from the second edge
+after an invalidation is accepted until that invalidation has entered the
+stream.
 
 The latency of a header is counted from the edge that accepts it at the west
 port to the edge that loads it into the east port register, which is the
 edge before the one where ``host_req_ready`` can take it. Hits that meet no
 walk, and headers in pass-through, block or unbound mode, take exactly nine
-cycles when ``host_req_ready`` is high.
+cycles when ``host_req_ready`` is high and no earlier header waits in the
+egress buffer. After a stall of the host side, later headers also wait for
+the backlog ahead of them.
 
 Order and outcome where requests meet
 -------------------------------------
@@ -402,16 +409,23 @@ Order and outcome where requests meet
        and are looked up again; the others keep flowing.
    * - A binding write against headers of that bus
      - Headers accepted before the write completes may use either binding.
-       Order between headers that used different bindings is free. Software
-       invalidates the bus's hosts after it changes a binding.
+       Order between headers that used different bindings is free. The remap
+       cache is keyed by RID and PASID alone, so until the invalidation that
+       follows, a header may still take a translation that was cached under
+       the old binding. Software invalidates the bus's hosts after it changes
+       a binding.
    * - An invalidation against headers
      - Headers accepted before the invalidation, on the same edge or on the
        next edge, may use the old translation. Headers accepted later use
        only tables read after the invalidation.
        ``inv_cpl_valid`` rises only after every header that used the old
-       translation has reached the east port register, and every walk that
-       was in progress has returned; results of those walks are not written
-       into either cache.
+       translation has reached the east port register, every walk that the
+       invalidation covers has returned, and every level-1 read of any host
+       that was issued before the acceptance has returned. Reads of other
+       hosts count because the directory-entry cache is shared and its
+       generation is one bit. The covered walks do not fill the remap cache,
+       and no level-1 read issued before the acceptance is written into the
+       directory-entry cache.
    * - An invalidation against a header waiting for an entry
      - A header in the wait list, a miss waiting for a free entry or a hit
        held back with it, is looked up again when its turn comes. If an
@@ -427,9 +441,11 @@ Order and outcome where requests meet
      - One at a time: ``inv_req_ready`` stays low from acceptance until the
        completion has been taken.
    * - An invalidation against walks of other keys of its host
-     - Scopes 0 and 1 cover every key of the host. Scope 2 covers one key;
-       walks of other keys go on and are cached. Every invalidation, of any
-       scope, empties the whole directory-entry cache.
+     - Scopes 0 and 1 cover every key of the host. Scope 2 covers one key.
+       Walks of other keys go on and their leaves are cached, but the
+       completion still waits for their level-1 reads issued before the
+       acceptance. Every invalidation, of any scope, empties the whole
+       directory-entry cache.
    * - Walk responses against each other
      - Independent; any order is accepted.
    * - AHB-Lite during reset

@@ -182,8 +182,8 @@ directory entry.
 
 The fix makes an invalidation complete only when no level-1 read issued under
 the old generation is outstanding. The directory-entry cache counts those
-reads. This is what the interface already promises when it says that every walk
-in progress has returned before the completion.
+reads, and the interface states the rule under "An invalidation against
+headers".
 
 Decisions
 ---------
@@ -202,11 +202,18 @@ and the RTL must do the same.
   edge 5.
 * A replay gap serves the lowest-numbered released entry that still has parked
   headers.
-* A header accepted in or after the cycle that accepts an invalidation is behind
-  the invalidation slot. The west port must therefore lower ``dev_req_ready``
-  from the cycle after acceptance, not only once the slot request reaches the
-  ingress, or a header can read a valid bit that the invalidation is about to
-  clear and leave with the old translation.
+
+The west port is the one place where the RTL and the models take different
+rules. In the RTL, headers accepted on the edge that accepts an invalidation
+and on the next edge may still use the old translation, and ``dev_req_ready``
+is low from the second edge until the invalidation slot has entered the
+stream. The messages model takes the stricter rule: it accepts no header
+between an invalidation and its slot, and checks every header accepted after
+the invalidation against the tables at its acceptance. The pipeline model
+starts at edge 3 and lets headers arrive ahead of the slot for three cycles
+after the invalidation is raised, each checked against the tables of the last
+invalidation slot ahead of it, so the headers that the RTL accepts on those
+two edges fall within what it checks.
 
 Not checked
 -----------

@@ -232,8 +232,8 @@ queue holds four reads of each host, so the partition starts with four walk
 credits. Entries that want a read at the same edge issue in round-robin order
 of entry number, starting after the entry that issued last (entry 0 first
 after reset). An entry wants its level-1 read from edge 7 of the slot that
-allocated it, and its leaf read from the third edge after a present level-1
-entry arrives on ``walk_rsp_*``.
+allocated it, and its leaf read from the second edge after the edge that
+samples a present level-1 entry on ``walk_rsp_*``.
 
 Credits and gaps
 ----------------
@@ -323,8 +323,9 @@ key although the set had room.
 An entry walks level 1 (through the directory-entry cache) and then level 2.
 When its result is known it is released, unless it waits for a stale entry of
 its key, and its parked headers leave in order through replay gaps, each
-rewritten and checked against the result at edge 7. A present leaf also asks
-for a fill gap; the fill writes tag and data at edge 4 and sets the valid bit.
+rewritten and checked against the result at edge 7. A present leaf of an
+entry that is not stale when it is released also asks for a fill gap. The
+fill writes tag and data at edge 4 and sets the valid bit.
 An entry retires when it is released, its list is empty and its fill gap, if
 any, has passed edge 6. Every request that read the SRAMs before the fill has
 then passed the miss-status compare, so no key is walked twice at once or
