@@ -218,8 +218,8 @@ run yet says so. Rows M1 and M2 came from the protocol models.
        key once the entry that the waiting header would have joined has
        retired.
      - serious
-     - A waiting-key filter of 16 counters sends such hits through the wait
-       list.
+     - A new hit whose full key matches a header in the wait list joins the
+       wait list behind it.
      - Message model; ``test=pressure``
    * - M2
      - Found by the message model: the one-bit directory-cache generation

@@ -737,8 +737,11 @@ Software
 After a reset every bus is unbound and every header gets ``UNBOUND``.
 Software writes a binding word for each bus, and invalidates the hosts
 concerned after it changes a binding or a table entry. An invalidation
-completes only once no header can use the old translation, and a completion
-is the point after which a table page may be reused.
+completes only once no header can use the old translation and no walk can
+read through the old binding, and a completion is the point after which a
+table page may be reused. The completion waits for headers that used the old
+translation to reach the east port register, so the host side must not hold
+``host_req_ready`` low while it waits for ``inv_cpl_valid``.
 
 Hand-off views
 --------------

@@ -273,9 +273,12 @@ leaf does not allow gets ``PERMISSION``. A header with none of bits 39:36 set
 asks for nothing and cannot fault on permissions.
 
 Each walk has at most one read outstanding, so the instance has at most
-4 x ``MISS_ENTRIES`` reads outstanding. Responses may come in any order and
-after any delay. A response whose ``walk_rsp_id`` has no outstanding read is
-ignored, and so is any response while the instance is in reset.
+4 x ``MISS_ENTRIES`` reads outstanding. The reads of one host never wait for
+the responses of another. While ``walk_req_ready`` is high, each host can
+have ``MISS_ENTRIES`` reads outstanding however long the other hosts take to
+answer. Responses may come in any order and after any delay. A response whose
+``walk_rsp_id`` has no outstanding read is ignored, and so is any response
+while the instance is in reset.
 
 Level-1 entries that are present are kept in the directory-entry cache, which
 is shared by the four hosts and tagged by host and entry address. A level-1
@@ -365,9 +368,10 @@ one header a cycle as long as the hits meet no walk. The west port lowers
 ``dev_req_ready`` for a cycle whenever it needs a slot for other work: a table
 fill, a parked header leaving, a waiting header looked up again, a binding
 access, or an invalidation, which takes four slots. It also stays low while
-the headers parked behind a finished walk leave, and from the second edge
-after an invalidation is accepted until that invalidation has entered the
-stream.
+the headers parked behind a finished walk leave, from the second edge after an
+invalidation is accepted until that invalidation has entered the stream, and
+while it holds a header whose host has no free park slot (see More misses than
+free walks).
 
 The latency of a header is counted from the edge that accepts it at the west
 port to the edge that loads it into the east port register, which is the
@@ -375,7 +379,8 @@ edge before the one where ``host_req_ready`` can take it. Hits that meet no
 walk, and headers in pass-through, block or unbound mode, take exactly nine
 cycles when ``host_req_ready`` is high and no earlier header waits in the
 egress buffer. After a stall of the host side, later headers also wait for
-the backlog ahead of them.
+the backlog ahead of them. A header that is held at the west port for a park
+slot of its host takes longer by the time it is held.
 
 Order and outcome where requests meet
 -------------------------------------
@@ -403,29 +408,36 @@ Order and outcome where requests meet
    * - More misses than free walks
      - A miss that finds no free entry waits in the park buffer, in order
        with every later miss of its host, and is looked up again when an
-       entry frees. Hits of other hosts keep flowing. While the host has
-       such waiting misses, its own hits in sets that share index bits 3:0
-       (index as in the plan) with a waiting header wait as well, in order,
-       and are looked up again; the others keep flowing.
+       entry frees. A later hit of that host waits with them only if a
+       header of its own key is waiting, and is then looked up again in its
+       turn. Every other hit, of any host, keeps flowing. Once a host has no
+       free park slot, a header of that host is held at the west port until
+       one frees. ``dev_req_ready`` stays low meanwhile, so the headers
+       behind it wait as well, whatever their host.
    * - A binding write against headers of that bus
      - Headers accepted before the write completes may use either binding.
        Order between headers that used different bindings is free. The remap
        cache is keyed by RID and PASID alone, so until the invalidation that
        follows, a header may still take a translation that was cached under
        the old binding. Software invalidates the bus's hosts after it changes
-       a binding.
+       a binding, and once that invalidation completes, no table is read
+       through the old binding.
    * - An invalidation against headers
      - Headers accepted before the invalidation, on the same edge or on the
        next edge, may use the old translation. Headers accepted later use
        only tables read after the invalidation.
        ``inv_cpl_valid`` rises only after every header that used the old
-       translation has reached the east port register, every walk that the
-       invalidation covers has returned, and every level-1 read of any host
-       that was issued before the acceptance has returned. Reads of other
-       hosts count because the directory-entry cache is shared and its
-       generation is one bit. The covered walks do not fill the remap cache,
-       and no level-1 read issued before the acceptance is written into the
-       directory-entry cache.
+       translation has been loaded into the east port register, so that at
+       most the one held there is still to be taken. It also waits until
+       every walk that the invalidation covers has returned, every level-1
+       read of any host that was issued before the acceptance has returned,
+       and every covered header that was waiting for an entry when the
+       invalidation reached its partition has left the wait list. Reads of other hosts count because the directory-entry
+       cache is shared and its generation is one bit. The covered walks do
+       not fill the remap cache, and no level-1 read issued before the
+       acceptance is written into the directory-entry cache. Since the
+       completion waits for headers in the egress buffer, a host side that
+       holds ``host_req_ready`` low holds the completion back.
    * - An invalidation against a header waiting for an entry
      - A header in the wait list, a miss waiting for a free entry or a hit
        held back with it, is looked up again when its turn comes. If an
@@ -434,9 +446,11 @@ Order and outcome where requests meet
        outcome that the tables give then, even if it hit when it was
        accepted.
    * - A walk that starts after an invalidation for an earlier header
-     - It reads the tables after the invalidation, so its result is cached
-       like any other. A later change of that entry needs its own
-       invalidation.
+     - A covered header that was waiting for an entry may walk after the
+       invalidation. The walk reads the tables through the directory base
+       that the header's binding had when the header was accepted. Its
+       result goes to that header alone and is not cached, and the
+       completion waits for it.
    * - Two invalidations
      - One at a time: ``inv_req_ready`` stays low from acceptance until the
        completion has been taken.

@@ -150,9 +150,8 @@ so that it decides before K0's fill gap passes edge 6, and E (K0) after it. D
 must leave before E.
 
 The fix adds a condition to rule 2: the hit leaves only if no header of its key
-is in the wait list, and otherwise falls to rule 4 and joins the wait list. The
-compare may be made against a count of waiting headers per hashed key, since a
-false match only sends a hit through the wait list.
+is in the wait list, and otherwise falls to rule 4 and joins the wait list.
+Both models compare the full key, and so does the RTL.
 
 **The one-bit generation lets an old directory read into the cache.** An
 invalidation of one key (or one host) does not wait for walks of other keys.
@@ -217,6 +216,20 @@ two edges fall within what it checks.
 
 Not checked
 -----------
+
+The models do not follow the RTL where an invalidation meets waiting headers.
+In the RTL the headers of the wait list that an invalidation covers are marked
+old. An old header that walks takes an entry that is stale from the start, an
+old header waits at the head of the wait list while a stale entry holds its
+key, and the partition reports the invalidation done only once no old header is
+left in the wait list. In both models a waiting header that misses on its
+relookup allocates a current entry, whose result is filled and which later
+headers can join, and the completion does not wait for waiting headers. The
+models also leave out binding writes, the case that the marking guards
+against. They have not been changed or run again for this, so the RTL's
+handling of old headers is not model-checked. The completion's wait for the headers in
+the egress queue is outside both models as well, since they leave out the
+egress side.
 
 The models check safety only. The liveness property (every header leaves and
 every invalidation completes from every reachable state) was written, but

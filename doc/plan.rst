@@ -45,8 +45,8 @@ Units
      - Integration, reset synchronizer and distribution, scan chain order
    * - top
      - ``ptc_ingress``
-     - West port, binding SRAM and valid flops, credits, slot grants, west
-       stations
+     - West port and hold register, binding SRAM, binding valid and host
+       flops, credits, slot grants, west stations
    * - top
      - ``ptc_egress``
      - East stations, merge, egress buffer, east port
@@ -55,7 +55,8 @@ Units
      - Per-host request queues, walk-read channel, response return
    * - top
      - ``ptc_dir_cache``
-     - Directory-entry cache: two ways, 512 valid flops, generation
+     - Directory-entry cache: two ways, 512 valid flops, generation, read
+       table
    * - top
      - ``ptc_invalidate``
      - Invalidation sequencing and completion
@@ -152,6 +153,14 @@ is indexed by ``address[10:3] ^ address[18:11]`` of
 the level-1 entry, which is ``PASID[19:12] ^ RID[7:0]``. Valid bits of every
 cache are flops and are cleared by reset. Binding valid bits are 256 flops.
 
+A level-1 read that misses in the directory-entry cache holds a place in the
+cache's read table until its response comes back, and the place keeps the
+read's address and the cache generation that it was issued under. The table
+has one place for every host and entry (``HOSTS`` x ``MISS_ENTRIES``, 32 at
+the default), indexed by host and entry number. A walk has at most one read
+outstanding, so its place is always free when it issues its level-1 read, and
+a lookup that misses never waits for a place.
+
 Partition ports
 ---------------
 
@@ -217,8 +226,8 @@ edge.
        accepts no header
    * - ``inv_done``
      - out
-     - One pulse per invalidation slot, once its clear is written and no
-       stale entry remains
+     - One pulse per invalidation slot, once its clear is written, no stale
+       entry remains and no old header is left in the wait list
    * - ``count_hit``, ``count_walk``
      - out
      - One pulse per header that left translated from a hit, and per walk
@@ -238,16 +247,27 @@ samples a present level-1 entry on ``walk_rsp_*``.
 Credits and gaps
 ----------------
 
-The west port accepts a header only while it holds a credit for it at every
-place it could need one. It takes one park credit from each of the four
-partitions and one egress credit. At edge 1 the host is known, and the three
-other park credits are given back. The own partition's credit comes back when
-the header leaves that partition, which is seen as ``result_valid`` at the
-east station; every header leaves its partition exactly once, directly or
-after parking. The credit loop, from the accepting edge to the counter that
-the next acceptance reads, is 11 cycles, so a partition that has fewer than
-12 free park slots slows the west port. ``PARK_SLOTS`` leaves 12 free even
-when every entry holds one parked miss.
+Every header needs a park slot in the partition of its host and a place in
+the egress buffer, and the ingress counts both as credits. The ingress keeps a
+copy of each binding's host in flops (two bits per bus number, 0 while the bus
+is unbound), written on the edge where a binding write is granted, so the host
+of a header is known on the edge that accepts it, and the park credit is taken
+from that host alone. A header whose host has no park credit is held in a hold
+register at the west port, and ``dev_req_ready`` stays low while it is held.
+Gaps for fills, replays, relookups and invalidations are still granted, since
+they are how the partition frees its slots, but binding accesses are not. As
+soon as its host has a credit, the held header enters the stream ahead of any
+gap and the port opens again. Only a header of a full host, at the head of the
+west port, therefore waits for that host's pool, and the other hosts keep one
+hit a cycle.
+
+The park credit comes back when the header leaves its partition, which is
+seen as ``result_valid`` at the east station. Every header leaves its
+partition exactly once, directly or after parking. The credit loop, from the
+accepting edge to the counter that decides on the next header, is 11 cycles, so
+a host that has fewer than 12 free park slots cannot take a header every
+cycle. ``PARK_SLOTS`` leaves 12 free even when every entry holds one parked
+miss.
 
 Egress credits count the places of the 16-entry egress buffer. One is taken
 for every slot that will bring a header to edge 9: a header, a replay gap and
@@ -280,30 +300,27 @@ the first that applies:
 1. The wait list is empty, or this is its head on a relookup, and the key
    matches a current (not stale) live entry E: it parks at the tail of E's
    list, hit or miss.
-2. It hit, its key matches no current live entry, and the waiting-key filter
-   shows no waiting header of its set: it leaves at edge 7 with the cached
-   translation.
+2. It hit, its key matches no current live entry, and no header of its key
+   is in the wait list or joining it from a slot just ahead: it leaves at
+   edge 7 with the cached translation.
 3. It missed, the wait list is empty or this is its head on a relookup, and an
    entry is free: it allocates that entry and parks behind it. If a stale
    entry holds the same key, the new entry records it and releases nothing
-   until that entry has retired.
+   until that entry has retired. An old header (see Invalidation) instead
+   stays at the head while a stale entry holds its key, and the entry that it
+   allocates is stale from the start.
 4. Otherwise a new header joins the tail of the wait list, and a relookup
-   stays at its head until an entry frees.
+   stays at its head until an entry frees or, for an old header, until the
+   stale entry of its key retires.
 
-The waiting-key filter is 16 counters indexed by bits 3:0 of the set index,
-each counting the headers of those sets in the wait list. It keeps a hit from
-passing a waiting header of its own key, which could otherwise happen once the
-entry that the waiting header would have parked behind has retired. A false
-match only sends a hit through the wait list. The filter applies to new
-headers only; a relookup of the head is never held back by it, since the head
-counts itself.
-
-The cost of the filter is that while a partition has waiting headers, its hits
-in sets that share bits 3:0 of the index with one of them also wait, and take
-a relookup each. Hits of the other partitions are not affected. An exact
-compare of the key with every waiting header would avoid this for another
-32 comparators of 36 bits; the wait list only fills when more keys miss at
-once than there are entries, so we keep the filter.
+The waiting-key compare of rule 2 keeps a hit from passing a waiting header of
+its own key, which could otherwise happen once the entry that the waiting
+header would have parked behind has retired. The full 36-bit key of a new
+header is compared with every slot of the wait list after edge 4, and the
+result is registered at edge 5. At edge 6 it is corrected for the two slots
+just ahead, whose headers may join the wait list after that compare. A
+relookup of the head is never held back by it, since the head would match
+itself. Hits of other keys leave at edge 7, whatever their set.
 
 While the wait list is not empty, a header that would park behind an entry
 joins the wait list instead. Only a waiting header can then move into an
@@ -360,10 +377,34 @@ At edge 6 of the slot, each targeted partition clears the valid bits that the
 scope covers (all of them, or the way whose tag matches the key) and marks
 every live entry that the scope covers as stale. A stale entry still serves
 the headers parked behind it, which arrived before the invalidation, but its
-fill is dropped. The partition pulses ``inv_done`` once the clear is written
-and no stale entry remains. The completion is sent when every targeted
-partition has pulsed, counted through the east stations so that the last
-header served by a stale entry has reached the east port register.
+fill is dropped.
+
+The partition also marks as old the headers of its wait list that the scope
+covers: every waiting header for scopes 0 and 1, and the waiting headers of
+the key for scope 2. A waiting header keeps the directory base that its bus
+had when it was accepted, and software may since have changed that binding
+and reused the old tables. An old header may still join a current entry of
+its key, or hit. If it has to walk, the entry that it allocates is stale from
+the start. That entry serves the old header alone, no later header joins it,
+and its result is not filled into the remap cache. While a stale entry holds
+its key, an old header waits at the head of the wait list until that entry
+retires. The partition pulses ``inv_done`` once the clear is written, no stale
+entry is live and no old header is left in the wait list. After the
+completion, therefore, no walk reads the tables through a directory base that
+a header held before the invalidation, and a header accepted after the
+completion walks with the binding that it read at acceptance.
+
+The done pulses pass the east stations beside the results, so once every
+targeted partition has pulsed, the last header served by a stale entry is in
+the east port register or in the egress queue behind it. When every targeted
+partition has pulsed and no level-1 read of the old generation is
+outstanding, ``ptc_invalidate`` takes the number of headers then in the
+egress queue and waits until that many have been loaded into the east port
+register, and then sends the completion. The count is taken once, so steady
+traffic delays a completion by at most one queue of 15 headers, and with the
+queue empty the wait adds no cycle. ``inv_cpl_valid`` may thus rise while the
+east port register still holds one of those headers, and a host side that
+holds ``host_req_ready`` low holds the completion back.
 
 Clocks, resets and modes
 ------------------------
@@ -412,7 +453,8 @@ of 12 um below it fill that height, so the extra area can only go into width.
 Rounded up to whole sites the core is 342.198 um (6,337 sites) wide, and with
 one row of margin all round the die is 342.738 by 54.54 um (18,693 um2). The
 configuration derives the width from these figures, reading the SRAM area
-from their LEFs.
+from their LEFs. The measured areas leave out the storage listed at the end
+of Cell counts, which no run has measured yet.
 
 The earlier core of 315.0 um was sized from the trial placement of run 10,
 before the scan flops, the clock tree and the hold buffers took their share
@@ -691,6 +733,14 @@ their estimates, and they hold 2,999, 1,484 and 1,643 flops.
 The four partitions and the top come to 4 x 40,527 + 36,199 = 198,307 routed
 cells in runs 32 and 33, against about 110,000 in the requirements. No logic
 was cut or added for the count.
+
+The RTL of these runs lacks storage that the current RTL holds, and no run
+has counted it yet. At the top, the ingress keeps a copy of each binding's
+host (256 x 2 flops) and a hold register of one header, and the read table of
+the directory-entry cache has ``HOSTS`` x ``MISS_ENTRIES`` places (32 at the
+default, against 16 in these runs). In the partition, a 36-bit key compare
+against every slot of the wait list takes the place of 16 counters, and a
+waiting header can be marked old.
 
 RTL freeze
 ----------
