@@ -150,9 +150,8 @@ so that it decides before K0's fill gap passes edge 6, and E (K0) after it. D
 must leave before E.
 
 The fix adds a condition to rule 2: the hit leaves only if no header of its key
-is in the wait list, and otherwise falls to rule 4 and joins the wait list. The
-compare may be made against a count of waiting headers per hashed key, since a
-false match only sends a hit through the wait list.
+is in the wait list, and otherwise falls to rule 4 and joins the wait list.
+Both models compare the full key, and so does the RTL.
 
 **The one-bit generation lets an old directory read into the cache.** An
 invalidation of one key (or one host) does not wait for walks of other keys.
@@ -182,8 +181,8 @@ directory entry.
 
 The fix makes an invalidation complete only when no level-1 read issued under
 the old generation is outstanding. The directory-entry cache counts those
-reads. This is what the interface already promises when it says that every walk
-in progress has returned before the completion.
+reads, and the interface states the rule under "An invalidation against
+headers".
 
 Decisions
 ---------
@@ -202,14 +201,35 @@ and the RTL must do the same.
   edge 5.
 * A replay gap serves the lowest-numbered released entry that still has parked
   headers.
-* A header accepted in or after the cycle that accepts an invalidation is behind
-  the invalidation slot. The west port must therefore lower ``dev_req_ready``
-  from the cycle after acceptance, not only once the slot request reaches the
-  ingress, or a header can read a valid bit that the invalidation is about to
-  clear and leave with the old translation.
+
+The west port is the one place where the RTL and the models take different
+rules. In the RTL, headers accepted on the edge that accepts an invalidation
+and on the next edge may still use the old translation, and ``dev_req_ready``
+is low from the second edge until the invalidation slot has entered the
+stream. The messages model takes the stricter rule: it accepts no header
+between an invalidation and its slot, and checks every header accepted after
+the invalidation against the tables at its acceptance. The pipeline model
+starts at edge 3 and lets headers arrive ahead of the slot for three cycles
+after the invalidation is raised, each checked against the tables of the last
+invalidation slot ahead of it, so the headers that the RTL accepts on those
+two edges fall within what it checks.
 
 Not checked
 -----------
+
+The models do not follow the RTL where an invalidation meets waiting headers.
+In the RTL the headers of the wait list that an invalidation covers are marked
+old. An old header that walks takes an entry that is stale from the start, an
+old header waits at the head of the wait list while a stale entry holds its
+key, and the partition reports the invalidation done only once no old header is
+left in the wait list. In both models a waiting header that misses on its
+relookup allocates a current entry, whose result is filled and which later
+headers can join, and the completion does not wait for waiting headers. The
+models also leave out binding writes, the case that the marking guards
+against. They have not been changed or run again for this, so the RTL's
+handling of old headers is not model-checked. The completion's wait for the headers in
+the egress queue is outside both models as well, since they leave out the
+egress side.
 
 The models check safety only. The liveness property (every header leaves and
 every invalidation completes from every reachable state) was written, but
