@@ -363,7 +363,7 @@ order with its result.
 
 With ``host_req_ready`` held high and no earlier header waiting in the
 egress buffer, a hit that meets no walk of its key is loaded into the east
-port register nine cycles after the edge that accepted it. The instance takes
+port register nine cycles after the edge that loaded it into the west port register. The instance takes
 one header a cycle as long as the hits meet no walk. The west port lowers
 ``dev_req_ready`` for a cycle whenever it needs a slot for other work: a table
 fill, a parked header leaving, a waiting header looked up again, a binding
@@ -373,14 +373,17 @@ invalidation is accepted until that invalidation has entered the stream, and
 while it holds a header whose host has no free park slot (see More misses than
 free walks).
 
-The latency of a header is counted from the edge that accepts it at the west
-port to the edge that loads it into the east port register, which is the
-edge before the one where ``host_req_ready`` can take it. Hits that meet no
-walk, and headers in pass-through, block or unbound mode, take exactly nine
-cycles when ``host_req_ready`` is high and no earlier header waits in the
-egress buffer. After a stall of the host side, later headers also wait for
-the backlog ahead of them. A header that is held at the west port for a park
-slot of its host takes longer by the time it is held.
+The latency of a header is counted from the edge that loads it into the west
+port register to the edge that loads it into the east port register, which is
+the edge before the one where ``host_req_ready`` can take it. The west port
+register takes a header on the edge that accepts it, unless its host has no
+free park slot. Such a header waits in the hold register beside it and is
+loaded into the west port register once a slot frees, so its time from
+acceptance is longer by the time it is held. Hits that meet no walk, and
+headers in pass-through, block or unbound mode, take exactly nine cycles when
+``host_req_ready`` is high and no earlier header waits in the egress buffer.
+After a stall of the host side, later headers also wait for the backlog ahead
+of them.
 
 Order and outcome where requests meet
 -------------------------------------
