@@ -101,9 +101,12 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
 
 ## Known weaknesses
 
-- While a host has more missing keys than miss-status entries, its hits in sets
-  that share index bits 3:0 with a waiting header wait with it (the plan's
-  waiting-key filter); hits of other hosts are not affected.
+- A header whose host has no free park slot is held at the west port, and
+  the headers behind it wait with it whatever their host, until a slot of
+  that host frees (doc/interface.rst, More misses than free walks).
+- The Murphi models do not model the hold register at the west port, the
+  exact waiting-key compare, old waiting headers or entries that are stale
+  from the start, and were not run again on them (doc/model_check.rst).
 - When every way of a set is valid or reserved, a fill falls back to round
   robin and can evict a key even if the reserving walk then faults.
 - The directory-entry cache can hold one directory entry in both ways when two
