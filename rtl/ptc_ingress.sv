@@ -1,9 +1,9 @@
 // West side of the instance: west port, binding table and west stations.
-// A header enters the stream only with a park credit of its own host, which
-// a copy of each binding's host in flops gives on the accepting edge, and
-// only while the egress buffer has a place for it, so nothing behind the west
-// port ever stalls. A header whose host has no credit waits in the hold
-// register with the port closed. Fills, replays, relookups, binding accesses
+// A header enters the stream only with a park credit of its own host and a
+// place in the egress buffer, so nothing behind the west port ever stalls.
+// A copy of each binding's host in flops tells on the accepting edge whether
+// the header's host may be short of park credits; such a header waits in the
+// hold register with the port closed. Fills, replays, relookups, binding accesses
 // and invalidations ask for a gap, and we grant one a cycle in round-robin
 // order ahead of headers. No header is accepted while a partition drains a
 // released entry, nor from the second edge after an invalidation is accepted
@@ -124,9 +124,6 @@ module ptc_ingress
   // written on the edge that grants the binding write, so a header accepted
   // from then on reads the same binding here and in the SRAM.
   logic [255:0][1:0] bus_host;
-  logic [1:0]        accept_host;
-  logic              accept_credit;
-  logic              accept_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,19 +133,41 @@ module ptc_ingress
     end
   end
 
-  assign accept_host = bus_host[dev_req_header[15:8]];
-  assign accept_credit = park_count[accept_host] != '0;
-  assign accept_held = accept & ~accept_credit;
+  // Hosts short of park credits. The credit is taken in the west port
+  // register, a cycle after acceptance, so a host counts as short with one
+  // credit left: the header ahead may still take it. Only a one-bit select
+  // by bus number is left on the port's path.
+  logic [HOSTS-1:0][PARK_BITS-1:0] park_count_next;
+  logic [HOSTS-1:0]  host_short;
+  logic [255:0]      bus_short;
+  logic              accept_held;
 
-  // Hold register, for a header whose host had no park credit. It enters
-  // the stream ahead of any gap once its host has one, and binding accesses
-  // wait meanwhile, so that it reads the binding that gave it its host.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_short <= '0;
+    end else begin
+      for (int p = 0; p < HOSTS; p++) begin
+        host_short[p] <= park_count_next[p] <= PARK_BITS'(1);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 256; b++) begin : g_bus_short
+    assign bus_short[b] = host_short[bus_host[b]];
+  end
+
+  assign accept_held = accept & bus_short[dev_req_header[15:8]];
+
+  // Hold register, for a header whose host was short of credits. It enters
+  // the west port register ahead of any gap once its host has a credit, and
+  // takes the host that the binding gives then.
   logic                   held;
   logic                   held_next;
   logic [1:0]             held_host;
   logic [HEADER_BITS-1:0] held_header;
   logic                   release_held;
 
+  assign held_host = bus_host[held_header[15:8]];
   assign release_held = held & (park_count[held_host] != '0) & (egress_count != '0) & grant_allowed & ~drain_hold;
   assign held_next = (held & ~release_held) | accept_held;
 
@@ -162,7 +181,6 @@ module ptc_ingress
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      held_host <= accept_host;
       held_header <= dev_req_header;
     end
   end
@@ -218,10 +236,7 @@ module ptc_ingress
   // round-robin grant
   logic [REQUESTERS-1:0] blocked;
 
-  always_comb begin
-    blocked = needs_credit & {REQUESTERS{egress_count == '0}};
-    blocked[BIND_INDEX] = held;
-  end
+  assign blocked = needs_credit & {REQUESTERS{egress_count == '0}};
 
   assign eligible = pending & ~blocked & {REQUESTERS{grant_allowed & ~release_held}};
   assign eligible_masked = eligible & rr_mask;
@@ -280,26 +295,34 @@ module ptc_ingress
     end
   end
 
-  // park credits, taken by a header entering the stream from its host
+  // Park credits, taken from the header's host in the west port register,
+  // or on release from the hold register, which never meets a header there.
   logic [HOSTS-1:0] park_take;
+  logic [1:0]       s0_host;
+  logic             s0_released;
+
+  assign s0_host = bus_host[s0_header[15:8]];
 
   for (genvar p = 0; p < HOSTS; p++) begin : g_park
-    assign park_take[p] = ((accept & accept_credit & (accept_host == 2'(p))) | (release_held & (held_host == 2'(p))));
+    assign park_take[p] = (s0_header_valid & ~s0_released & (s0_host == 2'(p))) | (release_held & (held_host == 2'(p)));
+    assign park_count_next[p] = park_count[p] - PARK_BITS'(park_take[p]) + PARK_BITS'(result_seen[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         park_count[p] <= PARK_BITS'(PARK_SLOTS);
       end else begin
-        park_count[p] <= park_count[p] - PARK_BITS'(park_take[p]) + PARK_BITS'(result_seen[p]);
+        park_count[p] <= park_count_next[p];
       end
     end
 
     assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(park_take[p] && park_count[p] == '0));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(release_held && s0_header_valid && !s0_released));
     assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) park_count[p] <= PARK_BITS'(PARK_SLOTS));
   end
 
-  // egress credits, taken by every slot that carries a header or may bring one
-  assign take = (accept & accept_credit) | gap_credit | release_held;
+  // Egress credits, taken by every slot that carries a header or may bring
+  // one. A held header's slot goes on empty and gives its credit back.
+  assign take = accept | gap_credit | release_held;
 
   always_comb begin
     if (accept | gap_credit | release_held) begin
@@ -362,11 +385,13 @@ module ptc_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s0_header_valid <= 1'b0;
+      s0_released <= 1'b0;
       s0_gap_valid <= 1'b0;
       s0_bind <= 1'b0;
       s0_credit <= 1'b0;
     end else begin
-      s0_header_valid <= (accept & accept_credit) | release_held;
+      s0_header_valid <= (accept & ~accept_held) | release_held;
+      s0_released <= release_held;
       s0_gap_valid <= grant_mask != '0;
       s0_bind <= grant[BIND_INDEX];
       s0_credit <= take;
@@ -468,11 +493,9 @@ module ptc_ingress
   end
 
   // the host of the credit is the host of the binding read here
-  logic [1:0] s0_host;
   logic [1:0] s1_host;
 
   always_ff @(posedge clk) begin
-    s0_host <= release_held ? held_host : accept_host;
     s1_host <= s0_host;
   end
 
