@@ -1,9 +1,9 @@
 // West side of the instance: west port, binding table and west stations.
 // A header enters the stream only with a park credit of its own host and a
 // place in the egress buffer, so nothing behind the west port ever stalls.
-// A copy of each binding's host in flops tells on the accepting edge whether
-// the header's host may be short of park credits; such a header waits in the
-// hold register with the port closed. Fills, replays, relookups, binding accesses
+// A copy of each binding's host in flops gives the host in the west port
+// register. A header whose host has no credit there moves to the hold queue,
+// with the one accepted behind it, and the port closes until they are back. Fills, replays, relookups, binding accesses
 // and invalidations ask for a gap, and we grant one a cycle in round-robin
 // order ahead of headers. No header is accepted while a partition drains a
 // released entry, nor from the second edge after an invalidation is accepted
@@ -133,59 +133,82 @@ module ptc_ingress
     end
   end
 
-  // Hosts short of park credits. The credit is taken in the west port
-  // register, a cycle after acceptance, so a host counts as short with one
-  // credit left: the header ahead may still take it. Only a one-bit select
-  // by bus number is left on the port's path.
+  // Buses whose host has a park credit in this cycle
   logic [HOSTS-1:0][PARK_BITS-1:0] park_count_next;
-  logic [HOSTS-1:0]  host_short;
-  logic [255:0]      bus_short;
-  logic              accept_held;
+  logic [HOSTS-1:0] host_credit;
+  logic [255:0]     bus_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_short <= '0;
+      host_credit <= '1;
     end else begin
       for (int p = 0; p < HOSTS; p++) begin
-        host_short[p] <= park_count_next[p] <= PARK_BITS'(1);
+        host_credit[p] <= park_count_next[p] != '0;
       end
     end
   end
 
-  for (genvar b = 0; b < 256; b++) begin : g_bus_short
-    assign bus_short[b] = host_short[bus_host[b]];
+  for (genvar b = 0; b < 256; b++) begin : g_bus_credit
+    assign bus_credit[b] = host_credit[bus_host[b]];
   end
 
-  assign accept_held = accept & bus_short[dev_req_header[15:8]];
-
-  // Hold register, for a header whose host was short of credits. It enters
-  // the west port register ahead of any gap once its host has a credit, and
-  // takes the host that the binding gives then.
-  logic                   held;
-  logic                   held_next;
+  // Hold queue. A header in the west port register whose host has no park
+  // credit, or that comes behind a held one, moves here and its slot goes on
+  // empty. The port closes from the next edge, so only the header accepted
+  // meanwhile can follow it: two places. The head goes back into the west
+  // port register in a cycle that grants no gap, once the host that the
+  // binding gives it then has a credit. The queue is written at its free
+  // place whenever a header is in the west port register, and a released
+  // header is read from the copy of the head taken on every edge, so only
+  // the one-bit decisions wait for the credit select.
+  logic [1:0]             s0_host;
+  logic [1:0]             port_host;
+  logic                   s0_released;
+  logic                   s0_from_port;
+  logic                   divert;
+  logic [1:0]             hold_count;
+  logic [1:0]             hold_count_next;
+  logic [HEADER_BITS-1:0] hold_header [2];
+  logic                   hold_write;
+  logic                   hold_read;
+  logic [HEADER_BITS-1:0] released_header;
   logic [1:0]             held_host;
-  logic [HEADER_BITS-1:0] held_header;
   logic                   release_held;
 
-  assign held_host = bus_host[held_header[15:8]];
-  assign release_held = held & (park_count[held_host] != '0) & (egress_count != '0) & grant_allowed & ~drain_hold;
-  assign held_next = (held & ~release_held) | accept_held;
+  logic [7:0]             s0_bus;
+
+  assign s0_bus = s0_released ? released_header[15:8] : s0_header[15:8];
+  assign s0_host = bus_host[s0_bus];
+  assign port_host = bus_host[s0_header[15:8]];
+  assign s0_from_port = s0_header_valid & ~s0_released;
+  assign divert = s0_from_port & ((hold_count != '0) | ~bus_credit[s0_header[15:8]]);
+  assign held_host = bus_host[hold_header[hold_read][15:8]];
+  assign release_held = (hold_count != '0) & bus_credit[hold_header[hold_read][15:8]] & (egress_count != '0)
+                        & grant_allowed & ~drain_hold & (eligible == '0);
+  assign hold_count_next = hold_count + 2'(divert) - 2'(release_held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      hold_count <= '0;
+      hold_write <= 1'b0;
+      hold_read <= 1'b0;
     end else begin
-      held <= held_next;
+      hold_count <= hold_count_next;
+      hold_write <= hold_write ^ divert;
+      hold_read <= hold_read ^ release_held;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      held_header <= dev_req_header;
+    if (s0_from_port) begin
+      hold_header[hold_write] <= s0_header;
     end
+    released_header <= hold_header[hold_read];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(accept && held));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) hold_count != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(s0_from_port && hold_count == 2'd2));
+  assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(release_held && park_count[held_host] == '0));
 
   // Pending gap requests, counted per partition and kind. A partition asks
   // for at most one fill per entry, one replay per parked header and one
@@ -238,7 +261,7 @@ module ptc_ingress
 
   assign blocked = needs_credit & {REQUESTERS{egress_count == '0}};
 
-  assign eligible = pending & ~blocked & {REQUESTERS{grant_allowed & ~release_held}};
+  assign eligible = pending & ~blocked & {REQUESTERS{grant_allowed}};
   assign eligible_masked = eligible & rr_mask;
 
   always_comb begin
@@ -296,15 +319,11 @@ module ptc_ingress
   end
 
   // Park credits, taken from the header's host in the west port register,
-  // or on release from the hold register, which never meets a header there.
+  // or on release from the hold queue. A release diverts any header there.
   logic [HOSTS-1:0] park_take;
-  logic [1:0]       s0_host;
-  logic             s0_released;
-
-  assign s0_host = bus_host[s0_header[15:8]];
 
   for (genvar p = 0; p < HOSTS; p++) begin : g_park
-    assign park_take[p] = (s0_header_valid & ~s0_released & (s0_host == 2'(p))) | (release_held & (held_host == 2'(p)));
+    assign park_take[p] = (s0_from_port & ~divert & (port_host == 2'(p))) | (release_held & (held_host == 2'(p)));
     assign park_count_next[p] = park_count[p] - PARK_BITS'(park_take[p]) + PARK_BITS'(result_seen[p]);
 
     always_ff @(posedge clk) begin
@@ -316,12 +335,12 @@ module ptc_ingress
     end
 
     assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(park_take[p] && park_count[p] == '0));
-    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(release_held && s0_header_valid && !s0_released));
+    assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) !(release_held && s0_from_port && !divert));
     assert property (@(posedge clk) disable iff (!rst_n || !sync_rst_n || !checks_on) park_count[p] <= PARK_BITS'(PARK_SLOTS));
   end
 
   // Egress credits, taken by every slot that carries a header or may bring
-  // one. A held header's slot goes on empty and gives its credit back.
+  // one. A diverted header's slot goes on empty and gives its credit back.
   assign take = accept | gap_credit | release_held;
 
   always_comb begin
@@ -360,7 +379,7 @@ module ptc_ingress
   // header taken on the first edge still reads the old translation.
   // Grants are allowed exactly in the cycles where the port is not ready, and
   // a copy of that register keeps the grant logic off the port's fanout.
-  assign ready_next = (pending_after == '0) & (hold_next == 2'd0) & egress_ok & ~drain_hold & ~held_next;
+  assign ready_next = (pending_after == '0) & (hold_next == 2'd0) & egress_ok & ~drain_hold & (hold_count_next == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,7 +409,7 @@ module ptc_ingress
       s0_bind <= 1'b0;
       s0_credit <= 1'b0;
     end else begin
-      s0_header_valid <= (accept & ~accept_held) | release_held;
+      s0_header_valid <= accept | release_held;
       s0_released <= release_held;
       s0_gap_valid <= grant_mask != '0;
       s0_bind <= grant[BIND_INDEX];
@@ -404,9 +423,7 @@ module ptc_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (release_held) begin
-      s0_header <= held_header;
-    end else if (ready_q) begin
+    if (ready_q) begin
       s0_header <= dev_req_header;
     end else if (grant[INV_INDEX]) begin
       s0_header[KEY_BITS-1:0] <= inv_slot_key_value;
@@ -423,7 +440,7 @@ module ptc_ingress
 
   assign binding_ce = s0_header_valid | s0_bind;
   assign binding_we = s0_bind & bind_write;
-  assign binding_addr = s0_bind ? bind_bus : s0_header[15:8];
+  assign binding_addr = s0_bind ? bind_bus : s0_bus;
 
   ptc_sram_256x34 u_binding (
     .clk   (clk),
@@ -449,7 +466,7 @@ module ptc_ingress
       s1_gap_valid <= 1'b0;
       s1_bind <= 1'b0;
     end else begin
-      s1_header_valid <= s0_header_valid;
+      s1_header_valid <= s0_header_valid & ~divert;
       s1_gap_valid <= s0_gap_valid;
       s1_bind <= s0_bind;
     end
@@ -463,7 +480,7 @@ module ptc_ingress
 
   always_ff @(posedge clk) begin
     if (s0_header_valid | s0_gap_valid) begin
-      s1_header <= s0_header;
+      s1_header <= s0_released ? released_header : s0_header;
     end
   end
 
