@@ -141,7 +141,9 @@ module ptc_tb;
   ptc_model model;
   ptc_random random;
   ptc_world world;
+  string run_name = "workload";
   string test_name = "workload";
+  string seed_text = "1";
   longint seed = 1;
   longint edge_count = 0;
   longint edge_limit = 200000;
@@ -169,6 +171,12 @@ module ptc_tb;
   bit dev_presenting = 1'b0;
   int dev_idle_pct = 0;
   longint dev_stalled = 0;
+  longint dev_accepted = 0;
+
+  // headers followed one by one, by serial
+  longint watch_accepted[longint];
+  int watch_latency[longint];
+  bit [2:0] watch_status[longint];
 
   // host side
   int host_ready_mode = 0;
@@ -326,7 +334,11 @@ module ptc_tb;
     if (dev_req_valid && !dev_req_ready)
       dev_stalled++;
     if (dev_req_valid && dev_req_ready) begin
+      longint serial = dev_req_header[63:40];
       model.header_accepted(dev_req_header, edge_count);
+      dev_accepted++;
+      if (watch_accepted.exists(serial))
+        watch_accepted[serial] = edge_count;
       dev_presenting = 1'b0;
       last_progress = edge_count;
     end
@@ -347,6 +359,10 @@ module ptc_tb;
       int latency;
       latency = model.header_left(host_req_header, host_req_host, host_req_domain, host_req_status,
                                   edge_count, last_ready_low, last_port_idle);
+      if (watch_latency.exists(serial)) begin
+        watch_latency[serial] = latency;
+        watch_status[serial] = host_req_status;
+      end
       if (burst_on && serial >= burst_first_serial && serial <= burst_last_serial) begin
         if (burst_first_exit < 0)
           burst_first_exit = edge_count;
@@ -419,6 +435,7 @@ module ptc_tb;
         end
         if (inv_cpl_ready) begin
           model.invalidation_taken(edge_count);
+          inv_open.completed = edge_count;
           inv_open.done = 1'b1;
           inv_open = null;
           inv_risen = 1'b0;
@@ -623,6 +640,7 @@ module ptc_tb;
     case (host_ready_mode)
       0: host_req_ready = 1'b1;
       1: host_req_ready = random.chance(host_ready_pct);
+      3: host_req_ready = 1'b0;
       default: begin
         if (host_burst_left == 0) begin
           host_burst_level = ~host_burst_level;
@@ -814,7 +832,7 @@ module ptc_tb;
     if (model.failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d failures in test %s", model.failures, test_name);
+      $display("BENCH FAIL: %0d failures in run %s (last test %s)", model.failures, run_name, test_name);
     $finish;
   endtask
 
@@ -827,6 +845,13 @@ module ptc_tb;
 
   task automatic send_key(bit [35:0] key, longint at = 0);
     send(world.header(key, any_access()), at);
+  endtask
+
+  task automatic send_watched(bit [35:0] key, longint at, output longint serial);
+    send_key(key, at);
+    serial = world.serial;
+    watch_accepted[serial] = -1;
+    watch_latency[serial] = -1;
   endtask
 
   function automatic bit settled();
@@ -2012,10 +2037,12 @@ module ptc_tb;
     walk_latency_min = 4;
     walk_latency_max = 30;
 
-    // every port in use through the first reset
+    // Every port in use through the first reset. The invalidation waits for
+    // the edge that enters reset, which would take and lose it when the test
+    // follows another in the same run.
     rst_n = 1'b0;
     send(world.header({20'h12345, 8'h4C, 8'h21}, 4'b0001));
-    invalidate(SCOPE_ALL, 2'd0, 0, 0, item);
+    invalidate(SCOPE_ALL, 2'd0, 0, edge_count + RESET_ENTRY_EDGES + 1, item);
     for (int i = 0; i < 24; i++) begin
       bit [7:0] bus = 8'h40 + 8'(i % 3);
       world.set_bus(bus, 1'b1, 2'(i), MODE_TRANSLATE, world.new_dir_base());
@@ -2238,30 +2265,72 @@ module ptc_tb;
 
   // ====================================================================
 
+  // bench settings back to their starting values, for the next test of a run
+  task automatic restore_defaults();
+    walk_latency_min = 4;
+    walk_latency_max = 40;
+    walk_error_pct = 0;
+    walk_ready_pct = 100;
+    walk_gap_pct = 0;
+    spurious_pct = 0;
+    near_pct = 0;
+    host_ready_mode = 0;
+    host_ready_pct = 100;
+    dev_idle_pct = 0;
+    inv_cpl_ready_pct = 100;
+    inv_completed = 0;
+    burst_on = 1'b0;
+    world.set_limit = 0;
+  endtask
+
+  function automatic void split_list(string text, ref string items[$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // A run may name several tests, +test=A,B with +seed=1,2, which run in
+  // turn, each from a reset of its own and with its own seed.
   initial begin
+    string tests[$];
+    string seeds[$];
     model = new();
     falls.push_back(0);
     model.trace = $test$plusargs("trace");
     void'($value$plusargs("max_failures=%d", model.max_failures));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("test=%s", test_name));
-    random = new(64'(seed));
-    world = new(model, random);
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (test_name != "reset")
-      start_up();
-    case (test_name)
-      "workload": test_workload();
-      "fill": test_fill();
-      "invalidate": test_invalidate();
-      "mixed": test_mixed(16000, 1'b0);
-      "backpressure": test_mixed(12000, 1'b1);
-      "pressure": test_pressure();
-      "reset": test_reset();
-      "rebind": test_rebind();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_quiet();
+    void'($value$plusargs("seed=%s", seed_text));
+    void'($value$plusargs("test=%s", run_name));
+    split_list(run_name, tests);
+    split_list(seed_text, seeds);
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      seed = (i < seeds.size()) ? seeds[i].atoi() : seeds[seeds.size() - 1].atoi() + i;
+      random = new(64'(seed));
+      if (i == 0) begin
+        world = new(model, random);
+      end else begin
+        world.random = random;
+        restore_defaults();
+      end
+      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+      if (test_name != "reset")
+        start_up();
+      case (test_name)
+        "workload": test_workload();
+        "fill": test_fill();
+        "invalidate": test_invalidate();
+        "mixed": test_mixed(16000, 1'b0);
+        "backpressure": test_mixed(12000, 1'b1);
+        "pressure": test_pressure();
+        "reset": test_reset();
+        "rebind": test_rebind();
+        default: model.fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_quiet();
+    end
     finish_run(1);
   end
 

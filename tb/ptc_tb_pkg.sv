@@ -48,10 +48,12 @@ package ptc_tb_pkg;
     bit [35:0] key;
     longint at;
     longint accepted;
+    longint completed;
     bit done;
 
     function new();
       accepted = -1;
+      completed = -1;
       done = 0;
     endfunction
   endclass
