@@ -273,6 +273,9 @@ package ptc_model_pkg;
     bit plain_hit;
     bit fixed_latency;
     bit may_wait;
+    bit may_hold;
+    int held_edges;
+    bit [3:0] port_hosts;
     bit [1:0] hit_host;
     bit [3:0] entry_hosts;
     bit [3:0] wait_hosts;
@@ -286,11 +289,11 @@ package ptc_model_pkg;
   endclass
 
   // What may occupy the entries and the wait list of one partition. Every header
-  // that may sit in the wait list is counted under bits 3:0 of its set index.
+  // that may sit in the wait list is counted under its key.
   class host_view;
     entry_view entries[bit [35:0]];
     int waiting;
-    int wait_sets[16];
+    int wait_keys[bit [35:0]];
     longint overflows;
 
     function new();
@@ -301,8 +304,7 @@ package ptc_model_pkg;
     function void clear();
       entries.delete();
       waiting = 0;
-      foreach (wait_sets[i])
-        wait_sets[i] = 0;
+      wait_keys.delete();
     endfunction
   endclass
 
@@ -381,6 +383,7 @@ package ptc_model_pkg;
   class ptc_model;
     // configuration from PARAMS
     int miss_entries;
+    int park_slots;
 
     // failure reporting
     int failures;
@@ -433,6 +436,7 @@ package ptc_model_pkg;
 
     function new();
       miss_entries = 16;
+      park_slots = 32;
       failures = 0;
       max_failures = 20;
       trace = 0;
@@ -608,17 +612,20 @@ package ptc_model_pkg;
     endfunction
 
     // A header that may wait for an entry is looked up again after the clear, so it
-    // can miss and fault although it hit at first, and the walk that it starts is
-    // cached for the later headers of its key.
+    // can miss and fault although it hit at first, and the walk that it starts
+    // serves it alone and is not cached. A header still held at the west port
+    // for a park slot enters the stream behind the clear in the same way.
     function void waiting_across(invalidation inv, longint t);
       foreach (pending[serial]) begin
         request entry = pending[serial];
         bit [35:0] key = entry.header[35:0];
+        bit at_port = entry.may_hold && entry.accepted + entry.held_edges + INVALIDATION_REACH >= t;
         for (int h = 0; h < 4; h++)
-          if (entry.wait_hosts[h] && inv.covers(h[1:0], key)) begin
+          if ((entry.wait_hosts[h] || (at_port && entry.port_hosts[h])) && inv.covers(h[1:0], key)) begin
             keys[key].early_clear[h] = t;
             if (entry.plain_hit && entry.hit_host == h[1:0]) begin
               entry.plain_hit = 0;
+              entry.fixed_latency = 0;
               if (trace)
                 $display("trace %0d: serial %0d may wait across the invalidation and is no longer a plain hit", t, serial);
             end
@@ -821,12 +828,15 @@ package ptc_model_pkg;
 
     function void wait_joined(bit [1:0] host, bit [35:0] key);
       hosts[host].waiting++;
-      hosts[host].wait_sets[key_set(key) & 8'h0F]++;
+      if (!hosts[host].wait_keys.exists(key))
+        hosts[host].wait_keys[key] = 0;
+      hosts[host].wait_keys[key]++;
     endfunction
 
     // Where a header may need an entry and may have to wait for one. A miss
-    // waits when every entry is busy, and every later miss of its host and every
-    // hit in a set of a waiting header follows it while the wait list is not empty.
+    // waits when every entry is busy, and every later miss of its host follows it
+    // while the wait list is not empty. A hit waits only behind a header of its
+    // own key there.
     function void note_entries(request entry, binding_list_t allowed, longint t);
       bit [35:0] key = entry.header[35:0];
       entry.entry_hosts = 0;
@@ -834,7 +844,7 @@ package ptc_model_pkg;
       entry.may_wait = 0;
       if (entry.plain_hit) begin
         bit [1:0] host = entry.hit_host;
-        if (hosts[host].wait_sets[key_set(key) & 8'h0F] > 0) begin
+        if (hosts[host].wait_keys.exists(key)) begin
           entry.may_wait = 1;
           entry.fixed_latency = 0;
           entry.entry_hosts[host] = 1;
@@ -871,7 +881,9 @@ package ptc_model_pkg;
         end
         if (entry.wait_hosts[h]) begin
           hosts[h].waiting--;
-          hosts[h].wait_sets[key_set(key) & 8'h0F]--;
+          hosts[h].wait_keys[key]--;
+          if (hosts[h].wait_keys[key] == 0)
+            hosts[h].wait_keys.delete(key);
         end
       end
     endfunction
@@ -1108,6 +1120,7 @@ package ptc_model_pkg;
         end
       end
       note_entries(entry, allowed, t);
+      note_park_credit(entry, allowed);
       state.order.push_back(entry.serial);
       pending[entry.serial] = entry;
       if (trace)
@@ -1115,15 +1128,47 @@ package ptc_model_pkg;
                  entry.may_wait ? " may wait" : "");
     endfunction
 
+    // Every header takes a park credit of its host at the west port, and one
+    // whose host has none left is held there, with dev_req_ready low, until a
+    // slot frees. A header may have been held if the pending headers that may
+    // hold a credit of its host fill the pool.
+    function void note_park_credit(request entry, binding_list_t allowed);
+      entry.port_hosts = 0;
+      entry.may_hold = 0;
+      entry.held_edges = 0;
+      foreach (allowed[b])
+        entry.port_hosts[allowed[b][0] ? allowed[b][2:1] : 2'd0] = 1;
+      for (int h = 0; h < 4; h++) begin
+        int holding = 0;
+        if (!entry.port_hosts[h])
+          continue;
+        foreach (pending[serial])
+          if (pending[serial].port_hosts[h])
+            holding++;
+        if (holding >= park_slots)
+          entry.may_hold = 1;
+      end
+    endfunction
+
+    // an edge with dev_req_ready low right after the header was accepted
+    function void port_held(longint serial);
+      if (pending.exists(serial))
+        pending[serial].held_edges++;
+    endfunction
+
     function bit is_plain_hit(bit [127:0] header, longint t);
       longint serial = header[63:40];
       return pending.exists(serial) && pending[serial].plain_hit;
     endfunction
 
-    // a plain hit that the wait list of its host may hold back
+    // a plain hit that the wait list or the west port may hold back
     function bit may_wait(bit [127:0] header);
       longint serial = header[63:40];
-      return pending.exists(serial) && pending[serial].may_wait;
+      return pending.exists(serial) && (pending[serial].may_wait || held(pending[serial]));
+    endfunction
+
+    function bit held(request entry);
+      return entry.may_hold && entry.held_edges > 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1300,6 +1345,7 @@ package ptc_model_pkg;
       key_state state;
       int position;
       int latency;
+      int extra;
       bit [35:0] key;
       now = t;
       outputs++;
@@ -1351,16 +1397,19 @@ package ptc_model_pkg;
       if (entry.plain_hit && status != TRANSLATED && status != PERMISSION)
         fail($sformatf("key %h serial %0d: a cached key left with %s", key, serial, status_name(status)));
       // A header queued behind others in the egress buffer is late only while
-      // the east port takes a header on every edge.
+      // the east port takes a header on every edge. One held at the west port
+      // for a park slot is late by the edges that it was held.
+      extra = held(entry) ? entry.held_edges : 0;
       if (entry.fixed_latency && last_ready_low < entry.accepted &&
           (latency < HIT_LATENCY ||
-           (latency > HIT_LATENCY && last_port_idle >= entry.accepted + HIT_LATENCY + 1)))
-        fail($sformatf("key %h serial %0d (%s) took %0d cycles from the west port to the east port register, expected exactly %0d",
-                       key, serial, status_name(status), latency, HIT_LATENCY));
+           (latency > HIT_LATENCY + extra && last_port_idle >= entry.accepted + HIT_LATENCY + extra + 1)))
+        fail($sformatf("key %h serial %0d (%s) took %0d cycles from the west port to the east port register, expected %s%0d",
+                       key, serial, status_name(status), latency,
+                       (extra > 0) ? $sformatf("%0d to ", HIT_LATENCY) : "exactly ", HIT_LATENCY + extra));
       if (trace)
         $display("trace %0d: left serial %0d key %h %s host %0d latency %0d%s", t, serial, key,
                  status_name(status), host, latency, entry.plain_hit ? " plain" : "");
-      if (entry.plain_hit && entry.may_wait) begin
+      if (entry.plain_hit && (entry.may_wait || held(entry))) begin
         waiting_hits++;
         if (latency > waiting_hit_latency_max)
           waiting_hit_latency_max = latency;

@@ -172,6 +172,8 @@ module ptc_tb;
   int dev_idle_pct = 0;
   longint dev_stalled = 0;
   longint dev_accepted = 0;
+  longint last_accepted_serial = -1;
+  bit port_closed_after = 1'b0;
 
   // headers followed one by one, by serial
   longint watch_accepted[longint];
@@ -333,10 +335,16 @@ module ptc_tb;
   task automatic monitor_dev();
     if (dev_req_valid && !dev_req_ready)
       dev_stalled++;
+    if (!dev_req_ready && port_closed_after)
+      model.port_held(last_accepted_serial);
+    else
+      port_closed_after = 1'b0;
     if (dev_req_valid && dev_req_ready) begin
       longint serial = dev_req_header[63:40];
       model.header_accepted(dev_req_header, edge_count);
       dev_accepted++;
+      last_accepted_serial = serial;
+      port_closed_after = 1'b1;
       if (watch_accepted.exists(serial))
         watch_accepted[serial] = edge_count;
       dev_presenting = 1'b0;
@@ -489,6 +497,7 @@ module ptc_tb;
     miss_entries = entries;
     park_slots = slots;
     model.miss_entries = entries;
+    model.park_slots = slots;
     params_known = 1'b1;
   endtask
 
@@ -1125,10 +1134,11 @@ module ptc_tb;
                            host, swept.size() - (model.plain_hits - plain_before), swept.size()));
   endtask
 
-  // every header of a key whose walk is held waits in one park pool
+  // Every header of a key whose walk is held waits in one park pool, but for
+  // one more that the west port may hold while the pool is full.
   task automatic check_parked(bit [35:0] key);
-    if (model.pending_of_key(key) > park_slots)
-      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots",
+    if (model.pending_of_key(key) > park_slots + 1)
+      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots and the one held at the west port",
                            model.pending_of_key(key), key, park_slots));
   endtask
 
