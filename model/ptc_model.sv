@@ -238,6 +238,14 @@ package ptc_model_pkg;
       return values;
     endfunction
 
+    function bit in_force(bit [31:0] value, longint first, longint last);
+      binding_list_t values = held(first, last);
+      foreach (values[i])
+        if (values[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
     static function void add_unique(ref binding_list_t values, input bit [31:0] value);
       foreach (values[i])
         if (values[i] == value)
@@ -251,6 +259,7 @@ package ptc_model_pkg;
     longint rise;
     bit risen;
     bit taken;
+    longint taken_at;
     bit [1:0] scope;
     bit [1:0] host;
     bit [35:0] key;
@@ -594,6 +603,7 @@ package ptc_model_pkg;
       entry.key = key;
       entry.risen = 0;
       entry.taken = 0;
+      entry.taken_at = -1;
       invalidations.push_back(entry);
       any_clears.add(t + INVALIDATION_REACH);
       waiting_across(entry, t + INVALIDATION_REACH);
@@ -633,15 +643,54 @@ package ptc_model_pkg;
       end
     endfunction
 
-    // every walk in progress when the invalidation was accepted must have returned
-    function void invalidation_rise(longint t);
+    // A header used a translation that the invalidation revokes if it was
+    // accepted within its reach, in translate mode, and every host that it may
+    // have gone to is covered and had it looked up before the clear. Across a
+    // binding write the host is not known, and a header in the wait list may be
+    // looked up again after the clear. A header held at the west port for a
+    // park slot until the invalidation was accepted may enter the stream behind
+    // it.
+    function bit used_old_translation(request entry, invalidation inv);
+      bit [35:0] key = entry.header[35:0];
+      bit used = 0;
+      if (entry.accepted > inv.accepted + INVALIDATION_REACH)
+        return 0;
+      if (held(entry) && entry.accepted + entry.held_edges >= inv.accepted)
+        return 0;
+      for (int h = 0; h < 4; h++) begin
+        if (!(entry.plain_hit && entry.hit_host == h[1:0]) && !entry.entry_hosts[h])
+          continue;
+        if (!inv.covers(h[1:0], key) || entry.wait_hosts[h])
+          return 0;
+        used = 1;
+      end
+      return used;
+    endfunction
+
+    // Every walk in progress when the invalidation was accepted must have
+    // returned, and every header that may have used the old translation must
+    // have been loaded into the east port register. register_serial names the
+    // header that the register holds on this edge, or is -1.
+    function void invalidation_rise(longint t, longint register_serial);
       invalidation entry = open_invalidation();
+      request first;
+      int behind = 0;
       if (entry == null) begin
         fail("inv_cpl_valid rose with no invalidation outstanding");
         return;
       end
       entry.risen = 1;
       entry.rise = t;
+      foreach (pending[serial])
+        if (serial != register_serial && used_old_translation(pending[serial], entry)) begin
+          if (behind == 0)
+            first = pending[serial];
+          behind++;
+        end
+      if (behind > 0)
+        fail($sformatf("inv_cpl_valid rose %0d edges after the invalidation (scope %0d, host %0d) was accepted while %0d headers that may have used the old translation had not reached the east port register, the first serial %0d of key %h accepted at edge %0d",
+                       t - entry.accepted, entry.scope, entry.host, behind, first.serial, first.header[35:0],
+                       first.accepted));
       foreach (reads[id]) begin
         walk_read read = reads[id];
         if (read.issued >= entry.accepted)
@@ -667,6 +716,7 @@ package ptc_model_pkg;
       if (entry == null)
         return;
       entry.taken = 1;
+      entry.taken_at = t;
     endfunction
 
     function bit invalidation_busy();
@@ -705,7 +755,10 @@ package ptc_model_pkg;
         leaves[index].outstanding = 0;
       any_clears.add(t);
       foreach (invalidations[i])
-        invalidations[i].taken = 1;
+        if (!invalidations[i].taken) begin
+          invalidations[i].taken = 1;
+          invalidations[i].taken_at = t;
+        end
       for (int b = 0; b < 256; b++) begin
         binding_write clear = new();
         clear.start = t;
@@ -968,16 +1021,51 @@ package ptc_model_pkg;
       return oldest;
     endfunction
 
+    // Once the invalidation that follows a binding change has completed,
+    // software may reuse the old tables, so no walk may read a directory entry
+    // through the replaced binding. Returns the invalidation that forbids the
+    // read, or null when some pending header may still need it.
+    function invalidation dir_read_revoked(bit [1:0] host, bit [43:0] address, longint t, output bit [31:0] used);
+      invalidation revoked = null;
+      used = 0;
+      foreach (pending[serial]) begin
+        request entry = pending[serial];
+        bit [35:0] key = entry.header[35:0];
+        binding_list_t allowed = bindings[key_bus(key)].held(entry.accepted, t);
+        foreach (allowed[b]) begin
+          invalidation by = null;
+          if (!allowed[b][0] || allowed[b][4:3] != MODE_TRANSLATE || allowed[b][2:1] != host ||
+              dir_address(allowed[b][31:7], key) != address)
+            continue;
+          foreach (invalidations[i])
+            if (invalidations[i].taken && invalidations[i].taken_at < t && invalidations[i].covers(host, key) &&
+                !bindings[key_bus(key)].in_force(allowed[b], invalidations[i].accepted, t))
+              by = invalidations[i];
+          if (by == null)
+            return null;
+          revoked = by;
+          used = allowed[b];
+        end
+      end
+      return revoked;
+    endfunction
+
     // A walk that looked up the directory-entry cache before the entry was
     // written may still read it; one started after that may not.
     function void dir_read_checks(bit [1:0] host, bit [43:0] address, longint t);
       bit [42:0] index = word_index(host, address);
       longint oldest = oldest_needing_dir(host, address);
       dir_state state;
+      invalidation revoked;
+      bit [31:0] used;
       if (oldest < 0) begin
         fail($sformatf("level-1 read of host %0d at %h, which no pending header needs", host, address));
         return;
       end
+      revoked = dir_read_revoked(host, address, t, used);
+      if (revoked != null)
+        fail($sformatf("level-1 read of host %0d at %h through directory base %h, which was replaced before the invalidation accepted at edge %0d; its completion was taken at edge %0d, %0d edges before this read",
+                       host, address, used[31:7], revoked.accepted, revoked.taken_at, t - revoked.taken_at));
       if (!dirs.exists(index))
         return;
       state = dirs[index];
@@ -1194,6 +1282,21 @@ package ptc_model_pkg;
       return {header[127:36], leaf_entry[31:12], leaf_entry[47:32]};
     endfunction
 
+    // A binding that software replaced before an invalidation of its host
+    // gives no tables to a header accepted after that invalidation's reach,
+    // unless it was written again since.
+    function bit binding_dropped(request entry, bit [1:0] host, bit [31:0] binding, longint t);
+      bit [35:0] key = entry.header[35:0];
+      foreach (invalidations[i]) begin
+        invalidation inv = invalidations[i];
+        if (inv.accepted + INVALIDATION_REACH >= entry.accepted || !inv.covers(host, key))
+          continue;
+        if (!bindings[key_bus(key)].in_force(binding, inv.accepted, t))
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // whether a walk over the tables held in the windows gives this outcome;
     // fault_from limits the reads that can cause a fault
     function bit walk_gives(request entry, bit [1:0] host, longint leaf_from, longint dir_from,
@@ -1208,6 +1311,8 @@ package ptc_model_pkg;
         bit [43:0] dir_at;
         word_list_t dir_words;
         if (!binding[0] || binding[4:3] != MODE_TRANSLATE || binding[2:1] != host)
+          continue;
+        if (binding_dropped(entry, host, binding, t))
           continue;
         dir_at = dir_address(binding[31:7], key);
         if (status == READ_ERROR && errors_between(host, dir_at, dir_fault_from, t))

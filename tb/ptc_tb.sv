@@ -439,7 +439,7 @@ module ptc_tb;
       end else begin
         if (!inv_risen) begin
           inv_risen = 1'b1;
-          model.invalidation_rise(edge_count);
+          model.invalidation_rise(edge_count, (host_req_valid && !host_req_ready) ? longint'(host_req_header[63:40]) : -1);
         end
         if (inv_cpl_ready) begin
           model.invalidation_taken(edge_count);
