@@ -53,11 +53,11 @@
       "+test=mixed +seed=5",
       "+test=backpressure +seed=6",
       "+test=backpressure +seed=7",
-      "+test=pressure +seed=8",
-      "+test=pressure +seed=9",
-      "+test=reset +seed=10",
-      "+test=reset +seed=11",
-      "+test=rebind +seed=12"
+      "+test=pressure,pressure +seed=8,9",
+      "+test=reset,reset +seed=10,11",
+      "+test=rebind +seed=12",
+      "+test=l1_reads,park_hosts,filter +seed=13,14,15",
+      "+test=wait_rebind,inv_egress +seed=16,17"
     ]
   },
   "spec": "doc/plan.rst",

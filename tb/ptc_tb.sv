@@ -19,6 +19,30 @@ module ptc_tb;
 
   localparam int STALL_LIMIT = 10000;
 
+  // A hit takes at most this many cycles from the west port register to the
+  // east port register (nine as designed).
+  localparam int HIT_LIMIT = 10;
+
+  // l1_reads: edges that a level-1 read may take to go out after its header
+  // is accepted, and how long the test waits for reads at all
+  localparam int L1_READ_LIMIT = 40;
+  localparam int L1_WAIT_EDGES = 300;
+
+  // park_hosts: hits of the other hosts offered back to back, and the edges
+  // in which they must all be accepted
+  localparam int PARK_HOSTS_HITS = 500;
+  localparam int PARK_HOSTS_LIMIT = 550;
+
+  // filter: edges of back-to-back headers counted at the west port, and how
+  // many of them must be accepted
+  localparam int FILTER_WINDOW = 1000;
+  localparam int FILTER_ACCEPT_MIN = 990;
+
+  // inv_egress: hits of one key sent while the east side is stopped, enough
+  // to fill the egress buffer, and the edges the east side stays stopped
+  localparam int EGRESS_HEADERS = 16;
+  localparam int EGRESS_STOP_EDGES = 200;
+
   // walk_req_id and walk_rsp_id: 4 + log2(MISS_ENTRIES) bits at the default of 8
   localparam int WALK_ID_BITS = 7;
 
@@ -2275,6 +2299,520 @@ module ptc_tb;
 
   // ====================================================================
 
+  // ====================================================================
+  // helpers of the tests below
+
+  function automatic bit [43:0] dir_of(bit [35:0] key);
+    return dir_address(world.bus_base[key[15:8]], key);
+  endfunction
+
+  // a new key of the bus with a directory entry of its own
+  function automatic bit [35:0] lone_key(bit [7:0] bus);
+    bit [35:0] key;
+    do
+      key = world.new_key(bus);
+    while (world.group_built.exists(world.group_of(key)));
+    world.build(key, 100, 100, 4'hF);
+    return key;
+  endfunction
+
+  task automatic wait_done(inv_item item, int limit, string what);
+    longint start = edge_count;
+    while (!item.done) begin
+      step();
+      if (edge_count - start > limit) begin
+        model.fail($sformatf("%s: no invalidation completion within %0d edges", what, limit));
+        finish_run(0);
+      end
+    end
+  endtask
+
+  // ====================================================================
+  // l1_reads: level-1 reads of one host while two others hold theirs
+
+  task automatic test_l1_reads();
+    bit [7:0] buses[$];
+    bit [35:0] held[$];
+    bit [35:0] probe;
+    bit [45:0] probe_at;
+    longint serial;
+    longint start;
+    int most = 0;
+    walk_latency_min = 5;
+    walk_latency_max = 5;
+    bind_translate(8'hA0, 1, buses);
+
+    // every walk of hosts 0 and 1 waits for its level-1 answer
+    for (int h = 0; h < 2; h++)
+      for (int i = 0; i < miss_entries; i++) begin
+        bit [35:0] key = lone_key(buses[h]);
+        hold(2'(h), dir_of(key));
+        held.push_back(key);
+        send_key(key);
+      end
+    wait_sent(1000);
+    start = edge_count;
+    while ((model.reads_per_host[0] < miss_entries || model.reads_per_host[1] < miss_entries) &&
+           edge_count - start < L1_WAIT_EDGES)
+      step();
+    if (model.reads_per_host[0] < miss_entries || model.reads_per_host[1] < miss_entries)
+      model.fail($sformatf("l1_reads: hosts 0 and 1 have %0d and %0d level-1 reads out, expected MISS_ENTRIES = %0d each",
+                           model.reads_per_host[0], model.reads_per_host[1], miss_entries));
+
+    // one miss of host 2
+    probe = lone_key(buses[2]);
+    probe_at = place(2'd2, dir_of(probe));
+    send_watched(probe, 0, serial);
+    wait_sent(1000);
+    start = edge_count;
+    while (!read_seen.exists(probe_at) && edge_count - start < L1_WAIT_EDGES)
+      step();
+    if (!read_seen.exists(probe_at)) begin
+      model.fail($sformatf("l1_reads: host 2's level-1 read did not go out within %0d cycles of its header's acceptance while %0d level-1 reads of hosts 0 and 1 were held (limit %0d cycles, since walks are counted per host)",
+                           edge_count - watch_accepted[serial], model.reads_per_host[0] + model.reads_per_host[1],
+                           L1_READ_LIMIT));
+    end else begin
+      longint took = read_seen[probe_at] - watch_accepted[serial];
+      $display("l1_reads: host 2's level-1 read went out %0d cycles after its header was accepted, with %0d reads of hosts 0 and 1 held",
+               took, model.reads_per_host[0] + model.reads_per_host[1]);
+      if (took > L1_READ_LIMIT)
+        model.fail($sformatf("l1_reads: host 2's level-1 read went out %0d cycles after its header was accepted while hosts 0 and 1 held theirs (limit %0d)",
+                             took, L1_READ_LIMIT));
+    end
+    start = edge_count;
+    while (model.pending_of_key(probe) > 0 && edge_count - start < L1_WAIT_EDGES)
+      step();
+
+    // hosts 2 and 3 join with every walk waiting on level 1
+    for (int h = 2; h < 4; h++)
+      for (int i = 0; i < miss_entries; i++) begin
+        bit [35:0] key = lone_key(buses[h]);
+        hold(2'(h), dir_of(key));
+        held.push_back(key);
+        send_key(key);
+      end
+    wait_sent(1000);
+    start = edge_count;
+    while (edge_count - start < L1_WAIT_EDGES) begin
+      int out = 0;
+      bit full = 1'b1;
+      for (int h = 0; h < 4; h++) begin
+        out += model.reads_per_host[h];
+        if (model.reads_per_host[h] < miss_entries)
+          full = 1'b0;
+      end
+      if (out > most)
+        most = out;
+      if (full)
+        break;
+      step();
+    end
+    $display("l1_reads: at most %0d walk reads out at once; hosts 0 to 3 hold %0d, %0d, %0d and %0d", most,
+             model.reads_per_host[0], model.reads_per_host[1], model.reads_per_host[2], model.reads_per_host[3]);
+    if (most < 4 * miss_entries)
+      model.fail($sformatf("l1_reads: with every walk of every host waiting on level 1, at most %0d reads were out at once (hosts 0 to 3: %0d, %0d, %0d, %0d), expected 4 x MISS_ENTRIES = %0d",
+                           most, model.reads_per_host[0], model.reads_per_host[1], model.reads_per_host[2],
+                           model.reads_per_host[3], 4 * miss_entries));
+
+    foreach (held[i])
+      release_at(world.bus_host[held[i][15:8]], dir_of(held[i]), edge_count + 1 + i);
+    wait_quiet();
+  endtask
+
+  // ====================================================================
+  // wait_rebind: a header in the wait list across a binding change and the
+  // invalidation that follows it
+
+  task automatic test_wait_rebind();
+    bit [7:0] moved = 8'hB6;
+    bit [7:0] busy = 8'hB7;
+    bit [24:0] old_base;
+    bit [24:0] new_base;
+    bit [35:0] key;
+    bit [35:0] walking[$];
+    bit [28:0] reused;
+    bit [45:0] old_dir;
+    bit [45:0] reused_leaf;
+    longint first;
+    longint second;
+    inv_item item;
+    walk_latency_min = 40;
+    walk_latency_max = 60;
+    old_base = world.new_dir_base();
+    new_base = world.new_dir_base();
+    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, old_base);
+    bind_bus(busy, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
+    key = world.new_key(moved);
+    world.build(key, 100, 100, 4'hF);
+    world.build_in(key, 2'd0, new_base, 100, 100, 4'hF, 1'b0, 0);
+    old_dir = place(2'd0, dir_of(key));
+
+    // every entry of host 0 waits for a level-1 answer, and eight misses wait for an entry
+    for (int i = 0; i < miss_entries + 8; i++) begin
+      bit [35:0] fresh = lone_key(busy);
+      if (i < miss_entries) begin
+        hold(2'd0, dir_of(fresh));
+        walking.push_back(fresh);
+      end
+      send_key(fresh);
+    end
+    foreach (walking[i])
+      wait_read(2'd0, dir_of(walking[i]));
+    wait_sent(1000);
+
+    // H1 waits behind them with the old directory base
+    send_watched(key, 0, first);
+    wait_sent(1000);
+    step(20);
+
+    // software moves the bus to a new base and invalidates host 0
+    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, new_base);
+    invalidate(SCOPE_HOST, 2'd0, 0, edge_count + 1, item);
+    wait_accepted(item);
+    foreach (walking[i])
+      release_at(2'd0, dir_of(walking[i]), item.accepted + 10 + i);
+    wait_done(item, 5000, "wait_rebind");
+
+    // Then it reuses the old directory page: the key's entry there names a
+    // leaf table in which the key is not present.
+    reused = world.new_leaf_base(2'd0);
+    reused_leaf = place(2'd0, leaf_address(reused, key));
+    model.note_leaf(2'd0, leaf_address(reused, key), key);
+    model.write_word(2'd0, leaf_address(reused, key), world.absent_entry(), world.now);
+    model.write_word(2'd0, dir_address(old_base, key), world.dir_entry(reused), world.now);
+    step(3);
+    send_watched(key, 0, second);
+    wait_quiet();
+
+    $display("wait_rebind: completion taken at edge %0d; H1 (accepted edge %0d) left %s after %0d cycles, H2 (accepted edge %0d) left %s",
+             item.completed, watch_accepted[first], status_name(watch_status[first]), watch_latency[first],
+             watch_accepted[second], status_name(watch_status[second]));
+    if (read_seen.exists(old_dir) && read_seen[old_dir] > item.completed)
+      model.fail($sformatf("wait_rebind: the key's level-1 entry was read through the old directory base %h at edge %0d, %0d edges after the completion of the invalidation that followed the binding change",
+                           old_base, read_seen[old_dir], read_seen[old_dir] - item.completed));
+    if (read_seen.exists(reused_leaf))
+      model.fail($sformatf("wait_rebind: the leaf table that the reused directory page names was read at edge %0d",
+                           read_seen[reused_leaf]));
+    if (watch_status[second] != TRANSLATED)
+      model.fail($sformatf("wait_rebind: H2, accepted %0d edges after the completion, left %s; the binding in force at its acceptance (base %h) gives TRANSLATED",
+                           watch_accepted[second] - item.completed, status_name(watch_status[second]), new_base));
+  endtask
+
+  // ====================================================================
+  // filter: hits of other keys beside misses that wait for an entry
+
+  int bucket_fill[bit [9:0]];
+
+  // A new key of the bus in the bucket (set index bits 3:0), in the first set
+  // of the bucket that holds fewer than four keys of the test, so that no
+  // fill evicts another key of the test.
+  function automatic bit [35:0] bucket_key(bit [7:0] bus, bit [3:0] bucket);
+    bit [1:0] host = world.bus_host[bus];
+    for (int high = 0; high < 16; high++) begin
+      bit [7:0] set = {4'(high), bucket};
+      if (!bucket_fill.exists({host, set}))
+        bucket_fill[{host, set}] = 0;
+      if (bucket_fill[{host, set}] < REMAP_WAYS) begin
+        bit [35:0] key = key_in_set(bus, set);
+        bucket_fill[{host, set}]++;
+        world.set_count[{host, set}] = REMAP_WAYS;
+        world.build(key, 100, 100, 4'hF);
+        return key;
+      end
+    end
+    model.fail($sformatf("filter: bucket %h of host %0d is full", bucket, host));
+    return 0;
+  endfunction
+
+  function automatic bit misses_inside(bit [35:0] keys[$]);
+    foreach (keys[i])
+      if (model.pending_of_key(keys[i]) > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_hit_latency(string part, longint serials[$]);
+    int late = 0;
+    int longest = 0;
+    foreach (serials[i]) begin
+      int latency = watch_latency[serials[i]];
+      if (latency < 0 || latency > HIT_LIMIT)
+        late++;
+      if (latency > longest)
+        longest = latency;
+    end
+    $display("%s: %0d hits, the longest %0d cycles from the west port to the east port register", part,
+             serials.size(), longest);
+    if (late > 0)
+      model.fail($sformatf("%s: %0d of %0d hits with no header of their own key inside took more than %0d cycles from the west port to the east port register (nine as designed), the longest %0d",
+                           part, late, serials.size(), HIT_LIMIT, longest));
+  endtask
+
+  // Cached keys of a bucket are sent one at a time while misses of the same
+  // bucket wait for an entry.
+  task automatic filter_waiting(bit [7:0] bus, bit [3:0] bucket);
+    bit [35:0] cached[$];
+    bit [35:0] missing[$];
+    longint serials[$];
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    for (int i = 0; i < 2 * REMAP_WAYS; i++)
+      cached.push_back(bucket_key(bus, bucket));
+    warm(cached);
+    for (int i = 0; i < miss_entries + 4; i++) begin
+      bit [35:0] key = bucket_key(bus, bucket);
+      hold_key(key);
+      missing.push_back(key);
+      send_key(key);
+    end
+    wait_sent(1000);
+    step(60);
+    foreach (cached[i]) begin
+      longint serial;
+      send_watched(cached[i], edge_count + 20 * i, serial);
+      serials.push_back(serial);
+    end
+    wait_sent(1000);
+    step(60);
+    foreach (missing[i])
+      release_key(missing[i], edge_count + 1 + i);
+    wait_quiet();
+    check_hit_latency("filter A", serials);
+  endtask
+
+  // Hits of one bucket keep coming while its misses are served, and other
+  // cached keys of the bucket follow once every miss has left.
+  task automatic filter_after(bit [7:0] bus, bit [3:0] bucket);
+    bit [35:0] steady[$];
+    bit [35:0] cached[$];
+    bit [35:0] missing[$];
+    longint serials[$];
+    longint start;
+    int next = 0;
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    repeat (12)
+      steady.push_back(bucket_key(bus, bucket));
+    repeat (16)
+      cached.push_back(bucket_key(bus, bucket));
+    warm(steady);
+    warm(cached);
+
+    // memory answers after 120 cycles, so two misses wait for an entry
+    walk_latency_min = 120;
+    walk_latency_max = 120;
+    for (int i = 0; i < miss_entries + 2; i++) begin
+      bit [35:0] key = bucket_key(bus, bucket);
+      missing.push_back(key);
+      send_key(key);
+    end
+    start = edge_count;
+    while (misses_inside(missing) && edge_count - start < 5000) begin
+      send_key(steady[next % steady.size()]);
+      next++;
+      step(4);
+    end
+    foreach (cached[i]) begin
+      longint serial;
+      send_watched(cached[i], edge_count + 4 * i, serial);
+      serials.push_back(serial);
+    end
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    wait_quiet();
+    check_hit_latency("filter B", serials);
+  endtask
+
+  // One header offered every cycle, a quarter of them hits of one bucket of
+  // host 0 whose misses have been served, the rest hits of host 1.
+  task automatic filter_stream(bit [7:0] bus, bit [7:0] other_bus, bit [3:0] bucket);
+    bit [35:0] near[$];
+    bit [35:0] far[$];
+    bit [35:0] missing[$];
+    longint start;
+    longint window_start = -1;
+    longint accepted_before = 0;
+    longint reads_before = 0;
+    longint accepted;
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    repeat (16)
+      near.push_back(bucket_key(bus, bucket));
+    make_keys(other_bus, 8, 2, far);
+    warm(near);
+    warm(far);
+
+    walk_latency_min = 120;
+    walk_latency_max = 120;
+    for (int i = 0; i < miss_entries + 2; i++) begin
+      bit [35:0] key = bucket_key(bus, bucket);
+      missing.push_back(key);
+      send_key(key);
+    end
+    wait_sent(1000);
+    start = edge_count;
+    while (window_start < 0 || edge_count - window_start < FILTER_WINDOW) begin
+      if (dev_queue.size() < 4)
+        send_key(random.chance(25) ? near[random.below(near.size())] : far[random.below(far.size())]);
+      if (window_start < 0 && !misses_inside(missing) && model.reads_outstanding() == 0) begin
+        window_start = edge_count;
+        accepted_before = dev_accepted;
+        reads_before = model.counters[0].walks + model.counters[1].walks;
+      end
+      if (edge_count - start > 8000) begin
+        model.fail("filter C: host 0's misses did not leave within 8000 edges");
+        break;
+      end
+      step();
+    end
+    accepted = dev_accepted - accepted_before;
+    $display("filter C: %0d headers accepted in %0d cycles with one offered every cycle after host 0's misses had left (%0d walks started meanwhile)",
+             accepted, FILTER_WINDOW, model.counters[0].walks + model.counters[1].walks - reads_before);
+    if (window_start >= 0 && accepted < FILTER_ACCEPT_MIN)
+      model.fail($sformatf("filter C: the west port accepted %0d headers in %0d cycles of back-to-back hits after host 0's misses had left, expected one a cycle (at least %0d)",
+                           accepted, FILTER_WINDOW, FILTER_ACCEPT_MIN));
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    wait_quiet();
+  endtask
+
+  task automatic test_filter();
+    bit [7:0] buses[$];
+    world.set_limit = REMAP_WAYS;
+    bucket_fill.delete();
+    bind_translate(8'hE0, 1, buses);
+    filter_waiting(buses[2], 4'(random.below(16)));
+    filter_after(buses[3], 4'(random.below(16)));
+    filter_stream(buses[0], buses[1], 4'(random.below(16)));
+  endtask
+
+  // ====================================================================
+  // inv_egress: an invalidation while the east side holds headers of its key
+
+  task automatic test_inv_egress();
+    bit [7:0] buses[$];
+    bit [35:0] key;
+    bit [35:0] moving;
+    bit [35:0] others[$];
+    bit [35:0] warm_keys[$];
+    inv_item item;
+    longint stop;
+    longint opened;
+    bit posted = 1'b0;
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    bind_translate(8'hC0, 1, buses);
+    key = world.new_key(buses[2]);
+    world.build(key, 100, 100, 4'hF);
+    moving = world.new_key(buses[1]);
+    world.build(moving, 100, 100, 4'hF);
+    foreach (buses[h])
+      make_keys(buses[h], 2, 2, others);
+    warm_keys = others;
+    warm_keys.push_back(key);
+    warm_keys.push_back(moving);
+    warm(warm_keys);
+
+    // the east side stops, and hits of the key fill the egress buffer
+    host_ready_mode = 3;
+    step(2);
+    repeat (EGRESS_HEADERS)
+      send_key(key);
+    step(40);
+    world.change_leaf(key, 1'b0, 4'hF);
+    invalidate(SCOPE_KEY, 2'd2, key, edge_count + 1, item);
+    wait_accepted(item);
+    stop = item.accepted + EGRESS_STOP_EDGES;
+    while (!item.done && edge_count < stop)
+      step();
+    if (item.done) begin
+      int behind = model.pending_of_key(key) - int'(host_req_valid);
+      $display("inv_egress: inv_cpl_valid rose %0d edges after acceptance with the east side stopped and %0d hits of the key behind the east port register",
+               item.completed - item.accepted, behind);
+      if (behind > 0)
+        model.fail($sformatf("inv_egress: inv_cpl_valid rose %0d edges after the invalidation of key %h was accepted while host_req_ready was held low and %0d of its hits, remapped with the old leaf, were still behind the east port register (at most the one in the register may remain)",
+                             item.completed - item.accepted, key, behind));
+    end else begin
+      $display("inv_egress: no completion in %0d edges with the east side stopped and %0d hits of the key inside",
+               EGRESS_STOP_EDGES, model.pending_of_key(key));
+    end
+    host_ready_mode = 0;
+    if (!item.done) begin
+      opened = edge_count;
+      wait_done(item, 1000, "inv_egress");
+      $display("inv_egress: completion taken %0d edges after host_req_ready rose", item.completed - opened);
+    end
+    send_key(key);
+    wait_quiet();
+    expect_last(key, NOT_PRESENT, "inv_egress: a header sent after the completion");
+
+    // steady traffic with the east side ready half the time; hits of the
+    // moving key ahead of its invalidation must all be out before the completion
+    host_ready_mode = 1;
+    host_ready_pct = 50;
+    stop = edge_count + 600;
+    while (edge_count < stop) begin
+      if (dev_queue.size() < 4)
+        send_key(random.chance(15) ? moving : others[random.below(others.size())]);
+      if (!posted && edge_count >= stop - 400) begin
+        world.change_leaf(moving, 1'b1, 4'hF);
+        invalidate(SCOPE_KEY, world.bus_host[moving[15:8]], moving, edge_count, item);
+        posted = 1'b1;
+      end
+      step();
+    end
+    host_ready_mode = 0;
+    wait_quiet();
+    $display("inv_egress: under steady traffic with host_req_ready high half the time, the completion came %0d edges after acceptance",
+             item.completed - item.accepted);
+  endtask
+
+  // ====================================================================
+  // park_hosts: hits of three hosts while the fourth has its park pool full
+
+  task automatic test_park_hosts();
+    bit [7:0] buses[$];
+    bit [35:0] hot[$];
+    bit [35:0] missing[$];
+    longint start;
+    longint accepted_before;
+    longint accepted;
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    bind_translate(8'hD0, 1, buses);
+    foreach (buses[h])
+      if (h != 1)
+        make_keys(buses[h], 4, 4, hot);
+    warm(hot);
+
+    // host 1: every entry walks and waits on level 1, and the rest of its pool waits for an entry
+    for (int i = 0; i < park_slots; i++) begin
+      bit [35:0] key = lone_key(buses[1]);
+      hold(2'd1, dir_of(key));
+      missing.push_back(key);
+      send_key(key);
+    end
+    wait_sent(1000);
+    step(200);
+
+    accepted_before = dev_accepted;
+    start = edge_count;
+    repeat (PARK_HOSTS_HITS)
+      send_key(hot[random.below(hot.size())]);
+    while (dev_accepted - accepted_before < PARK_HOSTS_HITS && edge_count - start < 2 * PARK_HOSTS_LIMIT)
+      step();
+    accepted = dev_accepted - accepted_before;
+    $display("park_hosts: %0d of %0d hits of hosts 0, 2 and 3 accepted in %0d cycles while host 1 held %0d headers in its park pool",
+             accepted, PARK_HOSTS_HITS, edge_count - start, park_slots);
+    if (accepted < PARK_HOSTS_HITS || edge_count - start > PARK_HOSTS_LIMIT)
+      model.fail($sformatf("park_hosts: %0d of %0d hits of hosts 0, 2 and 3, offered one a cycle, were accepted in %0d cycles while host 1's park pool was full (limit %0d cycles)",
+                           accepted, PARK_HOSTS_HITS, edge_count - start, PARK_HOSTS_LIMIT));
+
+    foreach (missing[i])
+      release_at(2'd1, dir_of(missing[i]), edge_count + 1 + i);
+    wait_quiet();
+  endtask
+
   // bench settings back to their starting values, for the next test of a run
   task automatic restore_defaults();
     walk_latency_min = 4;
@@ -2337,6 +2875,11 @@ module ptc_tb;
         "pressure": test_pressure();
         "reset": test_reset();
         "rebind": test_rebind();
+        "l1_reads": test_l1_reads();
+        "wait_rebind": test_wait_rebind();
+        "filter": test_filter();
+        "inv_egress": test_inv_egress();
+        "park_hosts": test_park_hosts();
         default: model.fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
