@@ -238,6 +238,14 @@ package ptc_model_pkg;
       return values;
     endfunction
 
+    function bit in_force(bit [31:0] value, longint first, longint last);
+      binding_list_t values = held(first, last);
+      foreach (values[i])
+        if (values[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
     static function void add_unique(ref binding_list_t values, input bit [31:0] value);
       foreach (values[i])
         if (values[i] == value)
@@ -251,6 +259,7 @@ package ptc_model_pkg;
     longint rise;
     bit risen;
     bit taken;
+    longint taken_at;
     bit [1:0] scope;
     bit [1:0] host;
     bit [35:0] key;
@@ -273,6 +282,9 @@ package ptc_model_pkg;
     bit plain_hit;
     bit fixed_latency;
     bit may_wait;
+    bit may_hold;
+    int held_edges;
+    bit [3:0] port_hosts;
     bit [1:0] hit_host;
     bit [3:0] entry_hosts;
     bit [3:0] wait_hosts;
@@ -286,11 +298,11 @@ package ptc_model_pkg;
   endclass
 
   // What may occupy the entries and the wait list of one partition. Every header
-  // that may sit in the wait list is counted under bits 3:0 of its set index.
+  // that may sit in the wait list is counted under its key.
   class host_view;
     entry_view entries[bit [35:0]];
     int waiting;
-    int wait_sets[16];
+    int wait_keys[bit [35:0]];
     longint overflows;
 
     function new();
@@ -301,8 +313,7 @@ package ptc_model_pkg;
     function void clear();
       entries.delete();
       waiting = 0;
-      foreach (wait_sets[i])
-        wait_sets[i] = 0;
+      wait_keys.delete();
     endfunction
   endclass
 
@@ -381,6 +392,7 @@ package ptc_model_pkg;
   class ptc_model;
     // configuration from PARAMS
     int miss_entries;
+    int park_slots;
 
     // failure reporting
     int failures;
@@ -433,6 +445,7 @@ package ptc_model_pkg;
 
     function new();
       miss_entries = 16;
+      park_slots = 32;
       failures = 0;
       max_failures = 20;
       trace = 0;
@@ -590,6 +603,7 @@ package ptc_model_pkg;
       entry.key = key;
       entry.risen = 0;
       entry.taken = 0;
+      entry.taken_at = -1;
       invalidations.push_back(entry);
       any_clears.add(t + INVALIDATION_REACH);
       waiting_across(entry, t + INVALIDATION_REACH);
@@ -608,17 +622,20 @@ package ptc_model_pkg;
     endfunction
 
     // A header that may wait for an entry is looked up again after the clear, so it
-    // can miss and fault although it hit at first, and the walk that it starts is
-    // cached for the later headers of its key.
+    // can miss and fault although it hit at first, and the walk that it starts
+    // serves it alone and is not cached. A header still held at the west port
+    // for a park slot enters the stream behind the clear in the same way.
     function void waiting_across(invalidation inv, longint t);
       foreach (pending[serial]) begin
         request entry = pending[serial];
         bit [35:0] key = entry.header[35:0];
+        bit at_port = entry.may_hold && entry.accepted + entry.held_edges + INVALIDATION_REACH >= t;
         for (int h = 0; h < 4; h++)
-          if (entry.wait_hosts[h] && inv.covers(h[1:0], key)) begin
+          if ((entry.wait_hosts[h] || (at_port && entry.port_hosts[h])) && inv.covers(h[1:0], key)) begin
             keys[key].early_clear[h] = t;
             if (entry.plain_hit && entry.hit_host == h[1:0]) begin
               entry.plain_hit = 0;
+              entry.fixed_latency = 0;
               if (trace)
                 $display("trace %0d: serial %0d may wait across the invalidation and is no longer a plain hit", t, serial);
             end
@@ -626,15 +643,54 @@ package ptc_model_pkg;
       end
     endfunction
 
-    // every walk in progress when the invalidation was accepted must have returned
-    function void invalidation_rise(longint t);
+    // A header used a translation that the invalidation revokes if it was
+    // accepted within its reach, in translate mode, and every host that it may
+    // have gone to is covered and had it looked up before the clear. Across a
+    // binding write the host is not known, and a header in the wait list may be
+    // looked up again after the clear. A header held at the west port for a
+    // park slot until the invalidation was accepted may enter the stream behind
+    // it.
+    function bit used_old_translation(request entry, invalidation inv);
+      bit [35:0] key = entry.header[35:0];
+      bit used = 0;
+      if (entry.accepted > inv.accepted + INVALIDATION_REACH)
+        return 0;
+      if (held(entry) && entry.accepted + entry.held_edges >= inv.accepted)
+        return 0;
+      for (int h = 0; h < 4; h++) begin
+        if (!(entry.plain_hit && entry.hit_host == h[1:0]) && !entry.entry_hosts[h])
+          continue;
+        if (!inv.covers(h[1:0], key) || entry.wait_hosts[h])
+          return 0;
+        used = 1;
+      end
+      return used;
+    endfunction
+
+    // Every walk in progress when the invalidation was accepted must have
+    // returned, and every header that may have used the old translation must
+    // have been loaded into the east port register. register_serial names the
+    // header that the register holds on this edge, or is -1.
+    function void invalidation_rise(longint t, longint register_serial);
       invalidation entry = open_invalidation();
+      request first;
+      int behind = 0;
       if (entry == null) begin
         fail("inv_cpl_valid rose with no invalidation outstanding");
         return;
       end
       entry.risen = 1;
       entry.rise = t;
+      foreach (pending[serial])
+        if (serial != register_serial && used_old_translation(pending[serial], entry)) begin
+          if (behind == 0)
+            first = pending[serial];
+          behind++;
+        end
+      if (behind > 0)
+        fail($sformatf("inv_cpl_valid rose %0d edges after the invalidation (scope %0d, host %0d) was accepted while %0d headers that may have used the old translation had not reached the east port register, the first serial %0d of key %h accepted at edge %0d",
+                       t - entry.accepted, entry.scope, entry.host, behind, first.serial, first.header[35:0],
+                       first.accepted));
       foreach (reads[id]) begin
         walk_read read = reads[id];
         if (read.issued >= entry.accepted)
@@ -660,6 +716,7 @@ package ptc_model_pkg;
       if (entry == null)
         return;
       entry.taken = 1;
+      entry.taken_at = t;
     endfunction
 
     function bit invalidation_busy();
@@ -698,7 +755,10 @@ package ptc_model_pkg;
         leaves[index].outstanding = 0;
       any_clears.add(t);
       foreach (invalidations[i])
-        invalidations[i].taken = 1;
+        if (!invalidations[i].taken) begin
+          invalidations[i].taken = 1;
+          invalidations[i].taken_at = t;
+        end
       for (int b = 0; b < 256; b++) begin
         binding_write clear = new();
         clear.start = t;
@@ -821,12 +881,15 @@ package ptc_model_pkg;
 
     function void wait_joined(bit [1:0] host, bit [35:0] key);
       hosts[host].waiting++;
-      hosts[host].wait_sets[key_set(key) & 8'h0F]++;
+      if (!hosts[host].wait_keys.exists(key))
+        hosts[host].wait_keys[key] = 0;
+      hosts[host].wait_keys[key]++;
     endfunction
 
     // Where a header may need an entry and may have to wait for one. A miss
-    // waits when every entry is busy, and every later miss of its host and every
-    // hit in a set of a waiting header follows it while the wait list is not empty.
+    // waits when every entry is busy, and every later miss of its host follows it
+    // while the wait list is not empty. A hit waits only behind a header of its
+    // own key there.
     function void note_entries(request entry, binding_list_t allowed, longint t);
       bit [35:0] key = entry.header[35:0];
       entry.entry_hosts = 0;
@@ -834,7 +897,7 @@ package ptc_model_pkg;
       entry.may_wait = 0;
       if (entry.plain_hit) begin
         bit [1:0] host = entry.hit_host;
-        if (hosts[host].wait_sets[key_set(key) & 8'h0F] > 0) begin
+        if (hosts[host].wait_keys.exists(key)) begin
           entry.may_wait = 1;
           entry.fixed_latency = 0;
           entry.entry_hosts[host] = 1;
@@ -871,7 +934,9 @@ package ptc_model_pkg;
         end
         if (entry.wait_hosts[h]) begin
           hosts[h].waiting--;
-          hosts[h].wait_sets[key_set(key) & 8'h0F]--;
+          hosts[h].wait_keys[key]--;
+          if (hosts[h].wait_keys[key] == 0)
+            hosts[h].wait_keys.delete(key);
         end
       end
     endfunction
@@ -956,16 +1021,51 @@ package ptc_model_pkg;
       return oldest;
     endfunction
 
+    // Once the invalidation that follows a binding change has completed,
+    // software may reuse the old tables, so no walk may read a directory entry
+    // through the replaced binding. Returns the invalidation that forbids the
+    // read, or null when some pending header may still need it.
+    function invalidation dir_read_revoked(bit [1:0] host, bit [43:0] address, longint t, output bit [31:0] used);
+      invalidation revoked = null;
+      used = 0;
+      foreach (pending[serial]) begin
+        request entry = pending[serial];
+        bit [35:0] key = entry.header[35:0];
+        binding_list_t allowed = bindings[key_bus(key)].held(entry.accepted, t);
+        foreach (allowed[b]) begin
+          invalidation by = null;
+          if (!allowed[b][0] || allowed[b][4:3] != MODE_TRANSLATE || allowed[b][2:1] != host ||
+              dir_address(allowed[b][31:7], key) != address)
+            continue;
+          foreach (invalidations[i])
+            if (invalidations[i].taken && invalidations[i].taken_at < t && invalidations[i].covers(host, key) &&
+                !bindings[key_bus(key)].in_force(allowed[b], invalidations[i].accepted, t))
+              by = invalidations[i];
+          if (by == null)
+            return null;
+          revoked = by;
+          used = allowed[b];
+        end
+      end
+      return revoked;
+    endfunction
+
     // A walk that looked up the directory-entry cache before the entry was
     // written may still read it; one started after that may not.
     function void dir_read_checks(bit [1:0] host, bit [43:0] address, longint t);
       bit [42:0] index = word_index(host, address);
       longint oldest = oldest_needing_dir(host, address);
       dir_state state;
+      invalidation revoked;
+      bit [31:0] used;
       if (oldest < 0) begin
         fail($sformatf("level-1 read of host %0d at %h, which no pending header needs", host, address));
         return;
       end
+      revoked = dir_read_revoked(host, address, t, used);
+      if (revoked != null)
+        fail($sformatf("level-1 read of host %0d at %h through directory base %h, which was replaced before the invalidation accepted at edge %0d; its completion was taken at edge %0d, %0d edges before this read",
+                       host, address, used[31:7], revoked.accepted, revoked.taken_at, t - revoked.taken_at));
       if (!dirs.exists(index))
         return;
       state = dirs[index];
@@ -1108,6 +1208,7 @@ package ptc_model_pkg;
         end
       end
       note_entries(entry, allowed, t);
+      note_park_credit(entry, allowed);
       state.order.push_back(entry.serial);
       pending[entry.serial] = entry;
       if (trace)
@@ -1115,15 +1216,47 @@ package ptc_model_pkg;
                  entry.may_wait ? " may wait" : "");
     endfunction
 
+    // Every header takes a park credit of its host at the west port, and one
+    // whose host has none left is held there, with dev_req_ready low, until a
+    // slot frees. A header may have been held if the pending headers that may
+    // hold a credit of its host fill the pool.
+    function void note_park_credit(request entry, binding_list_t allowed);
+      entry.port_hosts = 0;
+      entry.may_hold = 0;
+      entry.held_edges = 0;
+      foreach (allowed[b])
+        entry.port_hosts[allowed[b][0] ? allowed[b][2:1] : 2'd0] = 1;
+      for (int h = 0; h < 4; h++) begin
+        int holding = 0;
+        if (!entry.port_hosts[h])
+          continue;
+        foreach (pending[serial])
+          if (pending[serial].port_hosts[h])
+            holding++;
+        if (holding >= park_slots)
+          entry.may_hold = 1;
+      end
+    endfunction
+
+    // an edge with dev_req_ready low right after the header was accepted
+    function void port_held(longint serial);
+      if (pending.exists(serial))
+        pending[serial].held_edges++;
+    endfunction
+
     function bit is_plain_hit(bit [127:0] header, longint t);
       longint serial = header[63:40];
       return pending.exists(serial) && pending[serial].plain_hit;
     endfunction
 
-    // a plain hit that the wait list of its host may hold back
+    // a plain hit that the wait list or the west port may hold back
     function bit may_wait(bit [127:0] header);
       longint serial = header[63:40];
-      return pending.exists(serial) && pending[serial].may_wait;
+      return pending.exists(serial) && (pending[serial].may_wait || held(pending[serial]));
+    endfunction
+
+    function bit held(request entry);
+      return entry.may_hold && entry.held_edges > 0;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1149,6 +1282,21 @@ package ptc_model_pkg;
       return {header[127:36], leaf_entry[31:12], leaf_entry[47:32]};
     endfunction
 
+    // A binding that software replaced before an invalidation of its host
+    // gives no tables to a header accepted after that invalidation's reach,
+    // unless it was written again since.
+    function bit binding_dropped(request entry, bit [1:0] host, bit [31:0] binding, longint t);
+      bit [35:0] key = entry.header[35:0];
+      foreach (invalidations[i]) begin
+        invalidation inv = invalidations[i];
+        if (inv.accepted + INVALIDATION_REACH >= entry.accepted || !inv.covers(host, key))
+          continue;
+        if (!bindings[key_bus(key)].in_force(binding, inv.accepted, t))
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // whether a walk over the tables held in the windows gives this outcome;
     // fault_from limits the reads that can cause a fault
     function bit walk_gives(request entry, bit [1:0] host, longint leaf_from, longint dir_from,
@@ -1163,6 +1311,8 @@ package ptc_model_pkg;
         bit [43:0] dir_at;
         word_list_t dir_words;
         if (!binding[0] || binding[4:3] != MODE_TRANSLATE || binding[2:1] != host)
+          continue;
+        if (binding_dropped(entry, host, binding, t))
           continue;
         dir_at = dir_address(binding[31:7], key);
         if (status == READ_ERROR && errors_between(host, dir_at, dir_fault_from, t))
@@ -1300,6 +1450,7 @@ package ptc_model_pkg;
       key_state state;
       int position;
       int latency;
+      int extra;
       bit [35:0] key;
       now = t;
       outputs++;
@@ -1351,16 +1502,19 @@ package ptc_model_pkg;
       if (entry.plain_hit && status != TRANSLATED && status != PERMISSION)
         fail($sformatf("key %h serial %0d: a cached key left with %s", key, serial, status_name(status)));
       // A header queued behind others in the egress buffer is late only while
-      // the east port takes a header on every edge.
+      // the east port takes a header on every edge. One held at the west port
+      // for a park slot is late by the edges that it was held.
+      extra = held(entry) ? entry.held_edges : 0;
       if (entry.fixed_latency && last_ready_low < entry.accepted &&
           (latency < HIT_LATENCY ||
-           (latency > HIT_LATENCY && last_port_idle >= entry.accepted + HIT_LATENCY + 1)))
-        fail($sformatf("key %h serial %0d (%s) took %0d cycles from the west port to the east port register, expected exactly %0d",
-                       key, serial, status_name(status), latency, HIT_LATENCY));
+           (latency > HIT_LATENCY + extra && last_port_idle >= entry.accepted + HIT_LATENCY + extra + 1)))
+        fail($sformatf("key %h serial %0d (%s) took %0d cycles from the west port to the east port register, expected %s%0d",
+                       key, serial, status_name(status), latency,
+                       (extra > 0) ? $sformatf("%0d to ", HIT_LATENCY) : "exactly ", HIT_LATENCY + extra));
       if (trace)
         $display("trace %0d: left serial %0d key %h %s host %0d latency %0d%s", t, serial, key,
                  status_name(status), host, latency, entry.plain_hit ? " plain" : "");
-      if (entry.plain_hit && entry.may_wait) begin
+      if (entry.plain_hit && (entry.may_wait || held(entry))) begin
         waiting_hits++;
         if (latency > waiting_hit_latency_max)
           waiting_hit_latency_max = latency;
