@@ -45,7 +45,7 @@ Units
      - Integration, reset synchronizer and distribution, scan chain order
    * - top
      - ``ptc_ingress``
-     - West port and hold register, binding SRAM, binding valid and host
+     - West port and hold queue, binding SRAM, binding valid and host
        flops, credits, slot grants, west stations
    * - top
      - ``ptc_egress``
@@ -93,7 +93,7 @@ the ingress has granted to one requester.
      - Register
    * - 0
      - top
-     - West port register (header accepted)
+     - West port register (header accepted, or released from the hold queue)
    * - 1
      - top
      - Binding SRAM read and valid flop, header delay register
@@ -248,18 +248,46 @@ Credits and gaps
 ----------------
 
 Every header needs a park slot in the partition of its host and a place in
-the egress buffer, and the ingress counts both as credits. The ingress keeps a
-copy of each binding's host in flops (two bits per bus number, 0 while the bus
-is unbound), written on the edge where a binding write is granted, so the host
-of a header is known on the edge that accepts it, and the park credit is taken
-from that host alone. A header whose host has no park credit is held in a hold
-register at the west port, and ``dev_req_ready`` stays low while it is held.
-Gaps for fills, replays, relookups and invalidations are still granted, since
-they are how the partition frees its slots, but binding accesses are not. As
-soon as its host has a credit, the held header enters the stream ahead of any
-gap and the port opens again. Only a header of a full host, at the head of the
-west port, therefore waits for that host's pool, and the other hosts keep one
-hit a cycle.
+the egress buffer, and the ingress counts both as credits. The egress credit
+is taken on the edge that accepts the header. The park credit is taken one
+cycle later, while the header is in the west port register. Its host is read
+there from a copy of each binding's host in flops (``bus_host``, two bits per
+bus number, 0 while the bus is unbound), which is written on the edge that
+grants a binding write, so the copy and the binding SRAM always give a header
+the same host. Each host has one registered bit that says whether it has a
+park credit, and the header's bus selects it. This select works on the
+registered header because the 530 ps input budget of ``dev_req_*`` leaves no
+time for it behind the port.
+
+A header whose host has no park credit is diverted from the west port
+register into a hold queue of two headers, and its slot goes on empty. Its
+egress credit comes back at edge 9 as an empty slot's. A header is also
+diverted while the queue is not empty, so held headers keep their order.
+``dev_req_ready`` falls from the edge after the diversion, which means that at
+most the header accepted meanwhile follows the first one into the queue,
+whatever its host.
+
+The head of the queue goes back into the west port register in a cycle where
+all of the following hold:
+
+- the host that its binding gives in that cycle has a park credit;
+- the egress buffer has a place;
+- no gap is granted;
+- the three empty slots after an invalidation are over;
+- no partition holds ``drain_req``.
+
+It takes both credits on that edge, from the host that its binding gives
+then, and the port opens again once the queue is empty. Gaps keep their
+priority over a held header, since replays are how the full partition frees
+its slots. Binding accesses are granted while headers are held, as at any
+other time, so a pool that waits on slow memory does not hold up the AHB-Lite
+bus. A held header takes the host that its bus has when it leaves the queue,
+so a binding write in the meantime can change it.
+
+The other hosts keep one hit a cycle while the host whose pool is full sends
+no header. When that host keeps sending headers, each one closes the port
+until its host has a credit again. Every host then falls to the rate at which
+the full host gets its park credits back.
 
 The park credit comes back when the header leaves its partition, which is
 seen as ``result_valid`` at the east station. Every header leaves its
@@ -270,10 +298,11 @@ cycle. ``PARK_SLOTS`` leaves 12 free even when every entry holds one parked
 miss.
 
 Egress credits count the places of the 16-entry egress buffer. One is taken
-for every slot that will bring a header to edge 9: a header, a replay gap and
-a relookup gap. The ingress sends one bit beside each slot to edge 9. A credit
-comes back when a header leaves the east port, or when its slot reaches edge 9
-empty, because the header parked.
+for every slot that will bring a header to edge 9: an accepted header, a
+header released from the hold queue, a replay gap and a relookup gap. The
+ingress sends one bit beside each slot to edge 9. A credit comes back when a
+header leaves the east port, or when its slot reaches edge 9 empty, because
+the header parked or was diverted to the hold queue.
 
 Fills, replays, relookups, binding accesses and invalidations use gaps.
 A partition asks for one gap a pulse on ``gap_req_*``; the ingress counts the
@@ -736,7 +765,8 @@ was cut or added for the count.
 
 The RTL of these runs lacks storage that the current RTL holds, and no run
 has counted it yet. At the top, the ingress keeps a copy of each binding's
-host (256 x 2 flops) and a hold register of one header, and the read table of
+host (256 x 2 flops), a hold queue of two headers with a copy of its head
+(three 128-bit registers), and the read table of
 the directory-entry cache has ``HOSTS`` x ``MISS_ENTRIES`` places (32 at the
 default, against 16 in these runs). In the partition, a 36-bit key compare
 against every slot of the wait list takes the place of 16 counters, and a
