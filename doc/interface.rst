@@ -370,20 +370,20 @@ fill, a parked header leaving, a waiting header looked up again, a binding
 access, or an invalidation, which takes four slots. It also stays low while
 the headers parked behind a finished walk leave, from the second edge after an
 invalidation is accepted until that invalidation has entered the stream, and
-while it holds a header whose host has no free park slot (see More misses than
-free walks).
+while headers wait in its hold queue (see More misses than free walks).
 
 The latency of a header is counted from the edge that loads it into the west
 port register to the edge that loads it into the east port register, which is
 the edge before the one where ``host_req_ready`` can take it. The west port
-register takes a header on the edge that accepts it, unless its host has no
-free park slot. Such a header waits in the hold register beside it and is
-loaded into the west port register once a slot frees, so its time from
-acceptance is longer by the time it is held. Hits that meet no walk, and
-headers in pass-through, block or unbound mode, take exactly nine cycles when
-``host_req_ready`` is high and no earlier header waits in the egress buffer.
-After a stall of the host side, later headers also wait for the backlog ahead
-of them.
+register takes every header on the edge that accepts it. A header whose host
+has no free park slot moves from there to the hold queue, and the header
+accepted right behind it waits there too, whatever its host. A held header is
+loaded into the west port register again when it leaves the queue, and its nine
+cycles count from that edge, so its time from acceptance is longer by its wait.
+Hits that meet no walk, and headers in pass-through, block or unbound mode,
+take exactly nine cycles when ``host_req_ready`` is high and no earlier header
+waits in the egress buffer. After a stall of the host side, later headers also
+wait for the backlog ahead of them.
 
 Order and outcome where requests meet
 -------------------------------------
@@ -414,17 +414,26 @@ Order and outcome where requests meet
        entry frees. A later hit of that host waits with them only if a
        header of its own key is waiting, and is then looked up again in its
        turn. Every other hit, of any host, keeps flowing. Once a host has no
-       free park slot, a header of that host is held at the west port until
-       one frees. ``dev_req_ready`` stays low meanwhile, so the headers
-       behind it wait as well, whatever their host.
+       free park slot, its next header goes from the west port register to a
+       hold queue of two places, and ``dev_req_ready`` is low from the
+       following edge until the queue is empty. The header accepted in between
+       follows it into the queue, whatever its host. Held headers enter the
+       stream in order, each once the host of its binding has a free slot. A
+       host therefore has at most its park slots (``PARAMS`` bits 13:8) plus
+       two headers accepted and not yet out of its partition, 22 at the
+       default. The other hosts keep one hit a cycle only while the full host
+       sends no header. When it keeps sending, each of its headers closes the
+       port until its host has a free slot again, so every host falls to the
+       rate at which headers leave the full host's partition.
    * - A binding write against headers of that bus
      - Headers accepted before the write completes may use either binding.
-       Order between headers that used different bindings is free. The remap
-       cache is keyed by RID and PASID alone, so until the invalidation that
-       follows, a header may still take a translation that was cached under
-       the old binding. Software invalidates the bus's hosts after it changes
-       a binding, and once that invalidation completes, no table is read
-       through the old binding.
+       A header held at the west port takes the binding that its bus has when
+       it leaves the hold queue. Order between headers that used different
+       bindings is free. The remap cache is keyed by RID and PASID alone, so
+       until the invalidation that follows, a header may still take a
+       translation that was cached under the old binding. Software invalidates
+       the bus's hosts after it changes a binding, and once that invalidation
+       completes, no table is read through the old binding.
    * - An invalidation against headers
      - Headers accepted before the invalidation, on the same edge or on the
        next edge, may use the old translation. Headers accepted later use
