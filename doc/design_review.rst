@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began, and
 again later, by working concrete cases through it. Each row is a fault that
 held for the plan, with the change made and the test or run that covers it.
 Runs are named as in the testbench (``test=NAME``); a row whose cover has not
-run yet says so. Rows M1 and M2 came from the protocol models.
+run yet says so. Rows M1 and M2 came from the protocol models. Rows D1 to D5
+are faults of release 1.0 against the interface, and rows F1 to F4 came from
+the review of their mends. The bench tests of rows D1 to D5 have no run on
+record yet.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +232,86 @@ run yet says so. Rows M1 and M2 came from the protocol models.
      - The completion waits until no level-1 read of the old generation is
        outstanding.
      - Message model; ``test=backpressure``
+   * - D1
+     - Two hosts whose memories hold their level-1 reads fill the 16 places
+       of the directory-entry cache's read table, and the lookups of every
+       host stop until those reads return.
+     - serious
+     - The read table has a place for every host and entry, indexed by
+       both, so a level-1 miss never waits for a place.
+     - ``test=l1_reads``
+   * - D2
+     - A header waits in the wait list while software moves its bus to a new
+       directory base and invalidates the host. After the completion the
+       header walks through the old base, whose page software may already
+       have reused.
+     - serious
+     - An invalidation marks the waiting headers that it covers as old. An
+       old header walks only in an entry that is stale from the start, and
+       the partition reports the invalidation done once no old header waits.
+     - ``test=wait_rebind``
+   * - D3
+     - The waiting-key filter counts waiting headers in 16 buckets of set
+       index bits 3:0. Hits of other keys in a bucket wait behind its misses,
+       and the counts outlive the misses, so back-to-back hits are accepted
+       at well under one a cycle after the misses have left.
+     - serious
+     - The filter compares the full 36-bit key with every slot of the wait
+       list, so a hit waits only behind a header of its own key.
+     - ``test=filter``
+   * - D4
+     - With the east side stopped and hits of a key in the egress buffer, an
+       invalidation of that key completes while hits remapped with the old
+       leaf are still behind the east port register.
+     - serious
+     - The completion also waits until the headers that were in the egress
+       queue, when every targeted partition had pulsed, have been loaded into
+       the east port register.
+     - ``test=inv_egress``
+   * - D5
+     - A header is accepted only while every partition has a park credit, so
+       one host whose pool is full of misses closes the west port to every
+       host.
+     - serious
+     - The park credit is taken from the header's own host, and a header
+       whose host has none waits at the west port (rows F1 and F2).
+     - ``test=park_hosts``
+   * - F1
+     - With the host known on the accepting edge, the select of the bus's
+       host and the credit count compare run from the ``dev_req_*`` pins
+       behind their 530 ps input budget. A trial of the ingress alone (RVT at
+       SS, ideal clock) timed -440 ps.
+     - serious
+     - The credit select runs in the west port register on the registered
+       header, and a header whose host has no credit goes from there to a
+       hold queue of two places. The same trial reads -5.4 ps worst.
+     - The top's sign-off timing in the next layout run, which is pending
+   * - F2
+     - Binding accesses are blocked while a header is held, so the AHB-Lite
+       bus can stall without bound while the full host's memory holds its
+       reads.
+     - minor
+     - Binding accesses are granted while headers are held. A released
+       header takes the host that its binding gives at release.
+     - ``test=rebind`` and ``test=wait_rebind``. Neither yet makes a binding
+       access while a header is held.
+   * - F3
+     - While one host's pool is full, the other hosts keep one hit a cycle
+       only as long as that host sends no header. With its headers
+       interleaved, every host falls to the rate at which that host gets its
+       park credits back, about one header in ten cycles in the case worked.
+     - minor
+     - None. The condition is stated in the interface (Order and outcome
+       where requests meet) and the plan (Credits and gaps).
+     - Bench test of the other hosts while one host's pool is full
+   * - F4
+     - A hit that is held at the west port takes longer than ten cycles from
+       its acceptance to the east port register.
+     - minor
+     - None in the RTL. The requirements count from the west port register,
+       and the interface (Flow of a request) counts a held header from the
+       edge that loads it there again on release.
+     - The bench's latency check, which counts a held header from its
+       release. As written it allows the wait only to the last header
+       accepted before the port closes, and only if that header's host is
+       full.
