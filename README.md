@@ -101,10 +101,13 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
 
 ## Known weaknesses
 
-- A header whose host has no free park slot is held at the west port, and
-  the headers behind it wait with it whatever their host, until a slot of
-  that host frees (doc/interface.rst, More misses than free walks).
-- The Murphi models do not model the hold register at the west port, the
+- A header whose host has no free park slot goes to the hold queue of the
+  west port, with the header accepted right behind it, and the port stays
+  closed to every host until the queue is empty. While that host keeps
+  sending, every host falls to the rate at which headers leave its
+  partition, and a held header's nine cycles count from its release, not
+  from its acceptance (doc/interface.rst, More misses than free walks).
+- The Murphi models do not model the hold queue at the west port, the
   exact waiting-key compare, old waiting headers or entries that are stale
   from the start, and were not run again on them (doc/model_check.rst).
 - When every way of a set is valid or reserved, a fill falls back to round
