@@ -20,7 +20,8 @@ package ptc_model_pkg;
   localparam bit [1:0] MODE_PASS      = 2'd1;
   localparam bit [1:0] MODE_BLOCK     = 2'd2;
 
-  // cycles from the accepting edge to the edge that loads the east port register
+  // cycles from the edge that loads the west port register to the edge that
+  // loads the east port register
   localparam int HIT_LATENCY = 9;
 
   // A fill lands a few cycles after its leaf response, once the partition gets a gap.
@@ -128,6 +129,16 @@ package ptc_model_pkg;
         if (times[i] <= t)
           return times[i];
       return -1;
+    endfunction
+
+    function longint first_from(longint t);
+      longint first = -1;
+      for (int i = times.size() - 1; i >= 0; i--) begin
+        if (times[i] < t)
+          break;
+        first = times[i];
+      end
+      return first;
     endfunction
 
     function bit any_between(longint first, longint last);
@@ -283,7 +294,13 @@ package ptc_model_pkg;
     bit fixed_latency;
     bit may_wait;
     bit may_hold;
-    int held_edges;
+    bit port_known;
+    bit port_low_after;
+    request ahead;
+    request behind;
+    int diverted;
+    longint reload;
+    binding_list_t late_bindings;
     bit [3:0] port_hosts;
     bit [1:0] hit_host;
     bit [3:0] entry_hosts;
@@ -433,6 +450,13 @@ package ptc_model_pkg;
     // entries and wait lists of the partitions
     host_view hosts[4];
 
+    // west port: the last header accepted, the edges that raised
+    // dev_req_ready, and headers whose port state two edges on is not known yet
+    request last_request;
+    bit port_ready_seen;
+    time_list port_opens;
+    request port_watch[$];
+
     // statistics for the testbench
     counter_state counters[4];
     longint waiting_hits;
@@ -441,6 +465,8 @@ package ptc_model_pkg;
     int plain_hit_latency_max;
     longint outputs;
     longint last_output;
+    longint diverted_seen;
+    longint queue_ends_seen;
     int status_count[8];
 
     function new();
@@ -453,6 +479,9 @@ package ptc_model_pkg;
       reset_fall = -1;
       in_reset = 0;
       any_clears = new();
+      port_opens = new();
+      last_request = null;
+      port_ready_seen = 0;
       for (int b = 0; b < 256; b++)
         bindings[b] = new();
       for (int h = 0; h < 4; h++) begin
@@ -467,6 +496,8 @@ package ptc_model_pkg;
       plain_hit_latency_max = 0;
       outputs = 0;
       last_output = 0;
+      diverted_seen = 0;
+      queue_ends_seen = 0;
       foreach (status_count[i])
         status_count[i] = 0;
     endfunction
@@ -539,6 +570,7 @@ package ptc_model_pkg;
       write.value = value & ~32'h0000_0060;
       write.finished = 0;
       bindings[bus].open.push_back(write);
+      binding_reaches_held(bus, write.value, t);
       return write;
     endfunction
 
@@ -629,7 +661,7 @@ package ptc_model_pkg;
       foreach (pending[serial]) begin
         request entry = pending[serial];
         bit [35:0] key = entry.header[35:0];
-        bit at_port = entry.may_hold && entry.accepted + entry.held_edges + INVALIDATION_REACH >= t;
+        bit at_port = reload_latest(entry, inv.accepted) >= inv.accepted && may_divert(entry);
         for (int h = 0; h < 4; h++)
           if ((entry.wait_hosts[h] || (at_port && entry.port_hosts[h])) && inv.covers(h[1:0], key)) begin
             keys[key].early_clear[h] = t;
@@ -655,7 +687,7 @@ package ptc_model_pkg;
       bit used = 0;
       if (entry.accepted > inv.accepted + INVALIDATION_REACH)
         return 0;
-      if (held(entry) && entry.accepted + entry.held_edges >= inv.accepted)
+      if (may_divert(entry) && reload_latest(entry, now) >= inv.accepted)
         return 0;
       for (int h = 0; h < 4; h++) begin
         if (!(entry.plain_hit && entry.hit_host == h[1:0]) && !entry.entry_hosts[h])
@@ -736,6 +768,8 @@ package ptc_model_pkg;
         serials.push_back(serial);
       foreach (serials[i])
         pending.delete(serials[i]);
+      last_request = null;
+      port_watch.delete();
       foreach (keys[key]) begin
         keys[key].order.delete();
         keys[key].has_last = 0;
@@ -1153,6 +1187,16 @@ package ptc_model_pkg;
       entry.serial = header[63:40];
       entry.header = header;
       entry.accepted = t;
+      entry.ahead = (last_request != null && last_request.accepted == t - 1) ? last_request : null;
+      entry.behind = null;
+      entry.diverted = -1;
+      entry.reload = -1;
+      entry.port_known = 0;
+      entry.port_low_after = 0;
+      if (entry.ahead != null)
+        entry.ahead.behind = entry;
+      last_request = entry;
+      port_watch.push_back(entry);
       if (pending.exists(entry.serial))
         fail($sformatf("testbench sent serial %0d twice", entry.serial));
       if (!keys.exists(key)) begin
@@ -1216,14 +1260,14 @@ package ptc_model_pkg;
                  entry.may_wait ? " may wait" : "");
     endfunction
 
-    // Every header takes a park credit of its host at the west port, and one
-    // whose host has none left is held there, with dev_req_ready low, until a
-    // slot frees. A header may have been held if the pending headers that may
-    // hold a credit of its host fill the pool.
+    // Every header takes a park credit of its host in the west port register.
+    // One whose host has none left there is diverted to the hold queue, and the
+    // header accepted on the next edge follows it, whatever its host. A header
+    // may lack a credit if the pending headers that may hold one of its host
+    // fill the pool.
     function void note_park_credit(request entry, binding_list_t allowed);
       entry.port_hosts = 0;
       entry.may_hold = 0;
-      entry.held_edges = 0;
       foreach (allowed[b])
         entry.port_hosts[allowed[b][0] ? allowed[b][2:1] : 2'd0] = 1;
       for (int h = 0; h < 4; h++) begin
@@ -1238,10 +1282,84 @@ package ptc_model_pkg;
       end
     endfunction
 
-    // an edge with dev_req_ready low right after the header was accepted
-    function void port_held(longint serial);
-      if (pending.exists(serial))
-        pending[serial].held_edges++;
+    // dev_req_ready as sampled on edge t, which the edge before set
+    function void port_sampled(bit ready, longint t);
+      if (ready && !port_ready_seen)
+        port_opens.add(t - 1);
+      port_ready_seen = ready;
+      while (port_watch.size() > 0 && port_watch[0].accepted <= t - 2) begin
+        request entry = port_watch.pop_front();
+        if (entry.accepted == t - 2) begin
+          entry.port_known = 1;
+          entry.port_low_after = !ready;
+        end
+      end
+    endfunction
+
+    // A diverted header closes the port from the edge after it is diverted,
+    // so a header whose port was seen open two edges after its acceptance
+    // did not lead a queue.
+    function bit may_lead(request entry);
+      if (entry == null || entry.diverted == 0)
+        return 0;
+      return entry.may_hold && (!entry.port_known || entry.port_low_after);
+    endfunction
+
+    function bit may_divert(request entry);
+      if (entry.diverted >= 0)
+        return entry.diverted == 1;
+      return may_lead(entry) || may_lead(entry.ahead);
+    endfunction
+
+    // edge on which the port opened again after the queue that the header may
+    // have joined, or -1 while it stays closed
+    function longint queue_open(request entry);
+      return port_opens.first_from(entry.accepted + 1);
+    endfunction
+
+    // the latest edge that may have loaded the header into the west port register
+    function longint reload_latest(request entry, longint t);
+      longint open;
+      if (!may_divert(entry))
+        return entry.accepted;
+      open = queue_open(entry);
+      return (open < 0) ? t : open;
+    endfunction
+
+    // A held header takes the binding that its bus has when it leaves the
+    // queue, so a write that starts meanwhile may reach it.
+    function void binding_reaches_held(bit [7:0] bus, bit [31:0] value, longint t);
+      foreach (pending[serial]) begin
+        request entry = pending[serial];
+        bit [35:0] key = entry.header[35:0];
+        if (key_bus(key) != bus || entry.accepted >= t - 1 || reload_latest(entry, t) < t - 1)
+          continue;
+        binding_history::add_unique(entry.late_bindings, value);
+        entry.plain_hit = 0;
+        entry.fixed_latency = 0;
+        entry.port_hosts[value[0] ? value[2:1] : 2'd0] = 1;
+        if (value[0] && value[4:3] == MODE_TRANSLATE && !entry.entry_hosts[value[2:1]]) begin
+          bit [1:0] host = value[2:1];
+          bit waits = hosts[host].waiting > 0 || busy_entries(host, t) >= miss_entries;
+          entry.entry_hosts[host] = 1;
+          entry_taken(host, key, t);
+          if (waits) begin
+            entry.wait_hosts[host] = 1;
+            wait_joined(host, key);
+          end
+        end
+        if (trace)
+          $display("trace %0d: serial %0d may take binding %h of bus %h when it leaves the hold queue", t,
+                   entry.serial, value, bus);
+      end
+    endfunction
+
+    // bindings that the header may have read
+    function binding_list_t bindings_of(request entry);
+      binding_list_t values = bindings[key_bus(entry.header[35:0])].allowed(entry.accepted);
+      foreach (entry.late_bindings[i])
+        binding_history::add_unique(values, entry.late_bindings[i]);
+      return values;
     endfunction
 
     function bit is_plain_hit(bit [127:0] header, longint t);
@@ -1249,14 +1367,10 @@ package ptc_model_pkg;
       return pending.exists(serial) && pending[serial].plain_hit;
     endfunction
 
-    // a plain hit that the wait list or the west port may hold back
+    // a plain hit that the wait list or the hold queue may hold back
     function bit may_wait(bit [127:0] header);
       longint serial = header[63:40];
-      return pending.exists(serial) && (pending[serial].may_wait || held(pending[serial]));
-    endfunction
-
-    function bit held(request entry);
-      return entry.may_hold && entry.held_edges > 0;
+      return pending.exists(serial) && (pending[serial].may_wait || may_divert(pending[serial]));
     endfunction
 
     // ------------------------------------------------------------------
@@ -1364,7 +1478,7 @@ package ptc_model_pkg;
     function bit outcome_allowed(request entry, key_state state, bit [127:0] header, bit [1:0] host,
                                  bit [15:0] domain, bit [2:0] status, longint t, longint last_ready_low);
       bit [35:0] key = entry.header[35:0];
-      binding_list_t allowed = bindings[key_bus(key)].allowed(entry.accepted);
+      binding_list_t allowed = bindings_of(entry);
       if (status != TRANSLATED && (header != entry.header || domain != 0))
         return 0;
       foreach (allowed[b]) begin
@@ -1441,16 +1555,96 @@ package ptc_model_pkg;
                        leaf_word[47:32], leaf_word[31:12], leaf_word[63:48]);
     endfunction
 
+    // A header that meets no walk is loaded into the east port register nine
+    // cycles after the edge that loaded it into the west port register, which
+    // for a diverted header is its reload from the hold queue. Only the port
+    // shows that edge. The queue releases in order, from the second edge after
+    // its first header was accepted, and its last release opens the port on
+    // the same edge: a release waits for a cycle with no gap, drain or
+    // invalidation slots, and the egress buffer has room for two more while
+    // nothing queues at the east port.
+    function void check_reload(request entry, longint t, longint east_clear_since, longint last_port_idle,
+                               string what);
+      longint accepted = entry.accepted;
+      longint reload = t - 1 - HIT_LATENCY;
+      longint open = queue_open(entry);
+      bit follows;
+      bit last;
+      string header_text = $sformatf("key %h serial %0d (%s), accepted edge %0d,", entry.header[35:0], entry.serial,
+                                     what, accepted);
+
+      // behind a queue at the east port only the bounds hold
+      if (east_clear_since < 0 || east_clear_since > accepted) begin
+        longint latest = reload_latest(entry, t);
+        if (reload < accepted)
+          fail($sformatf("%s took %0d cycles from the west port register to the east port register, expected at least %0d",
+                         header_text, t - 1 - accepted, HIT_LATENCY));
+        else if (reload > latest && last_port_idle >= latest + HIT_LATENCY + 1)
+          fail($sformatf("%s took %0d cycles from the west port register to the east port register, expected %0d after its load there at edge %0d at the latest",
+                         header_text, t - 1 - accepted, HIT_LATENCY, latest));
+        return;
+      end
+
+      follows = entry.ahead != null && entry.ahead.diverted == 1;
+      if (reload == accepted) begin
+        entry.diverted = 0;
+        if (follows)
+          fail($sformatf("%s took exactly %0d cycles from its acceptance, but the header accepted on the edge before it (serial %0d) was diverted to the hold queue, which it must follow",
+                         header_text, HIT_LATENCY, entry.ahead.serial));
+        return;
+      end
+      if (!may_divert(entry)) begin
+        fail($sformatf("%s took %0d cycles from the west port register to the east port register, expected exactly %0d: it cannot have been diverted, since its host had a park credit and the header ahead of it was not diverted",
+                       header_text, t - 1 - accepted, HIT_LATENCY));
+        return;
+      end
+
+      // diverted, and reloaded nine cycles before it reached the east port register
+      entry.diverted = 1;
+      entry.reload = reload;
+      diverted_seen++;
+      if (entry.ahead != null && entry.ahead.diverted < 0 && !may_lead(entry)) begin
+        entry.ahead.diverted = 1;
+        follows = 1;
+      end
+      if (reload < accepted + 2)
+        fail($sformatf("%s reached the east port register %0d cycles after acceptance, which puts its load into the west port register at edge %0d, before the hold queue can release it",
+                       header_text, t - 1 - accepted, reload));
+      if (follows && entry.ahead.reload >= 0 && reload <= entry.ahead.reload)
+        fail($sformatf("%s left the hold queue at edge %0d, not after the header ahead of it (serial %0d, reloaded at edge %0d)",
+                       header_text, reload, entry.ahead.serial, entry.ahead.reload));
+      if (entry.behind != null && entry.behind.diverted == 0)
+        fail($sformatf("%s was diverted to the hold queue, but the header accepted on the next edge (serial %0d) did not follow it",
+                       header_text, entry.behind.serial));
+
+      // The port opens on the edge that empties the queue. A header accepted
+      // right behind a diverted one closes the port, so one with a header
+      // behind it led its queue.
+      last = follows || entry.behind == null;
+      if (last)
+        queue_ends_seen++;
+      if (open >= 0 && reload > open)
+        fail($sformatf("%s was loaded into the west port register from the hold queue at edge %0d, after dev_req_ready had risen at edge %0d",
+                       header_text, reload, open));
+      else if (last && open != reload)
+        fail($sformatf("%s, the last header of the hold queue, was loaded into the west port register at edge %0d (nine cycles before the east port register), but dev_req_ready %s",
+                       header_text, reload, (open < 0) ? "has not risen since" : $sformatf("rose at edge %0d", open)));
+      else if (!last && open == reload)
+        fail($sformatf("%s led the hold queue with serial %0d behind it, yet dev_req_ready rose on its own reload at edge %0d",
+                       header_text, entry.behind.serial, reload));
+    endfunction
+
     // returns the latency from the accepting edge to the east port register
-    // last_port_idle is the last edge before t at which the east port took no header
+    // last_port_idle is the last edge before t at which the east port took no header,
+    // and east_clear_since the first edge with nothing at the east port since
+    // host_req_ready was last low, or -1
     function int header_left(bit [127:0] header, bit [1:0] host, bit [15:0] domain, bit [2:0] status,
-                             longint t, longint last_ready_low, longint last_port_idle);
+                             longint t, longint last_ready_low, longint last_port_idle, longint east_clear_since);
       longint serial = header[63:40];
       request entry;
       key_state state;
       int position;
       int latency;
-      int extra;
       bit [35:0] key;
       now = t;
       outputs++;
@@ -1479,8 +1673,8 @@ package ptc_model_pkg;
         end
       for (int i = 0; i < position; i++) begin
         request earlier = pending[state.order[i]];
-        binding_list_t mine = bindings[key_bus(key)].allowed(entry.accepted);
-        binding_list_t theirs = bindings[key_bus(key)].allowed(earlier.accepted);
+        binding_list_t mine = bindings_of(entry);
+        binding_list_t theirs = bindings_of(earlier);
         if (mine.size() == 1 && theirs.size() == 1 && mine[0] == theirs[0]) begin
           fail($sformatf("key %h: serial %0d (accepted edge %0d) left before serial %0d (accepted edge %0d)",
                          key, serial, entry.accepted, earlier.serial, earlier.accepted));
@@ -1501,20 +1695,12 @@ package ptc_model_pkg;
         entry.plain_hit = 0;
       if (entry.plain_hit && status != TRANSLATED && status != PERMISSION)
         fail($sformatf("key %h serial %0d: a cached key left with %s", key, serial, status_name(status)));
-      // A header queued behind others in the egress buffer is late only while
-      // the east port takes a header on every edge. One held at the west port
-      // for a park slot is late by the edges that it was held.
-      extra = held(entry) ? entry.held_edges : 0;
-      if (entry.fixed_latency && last_ready_low < entry.accepted &&
-          (latency < HIT_LATENCY ||
-           (latency > HIT_LATENCY + extra && last_port_idle >= entry.accepted + HIT_LATENCY + extra + 1)))
-        fail($sformatf("key %h serial %0d (%s) took %0d cycles from the west port to the east port register, expected %s%0d",
-                       key, serial, status_name(status), latency,
-                       (extra > 0) ? $sformatf("%0d to ", HIT_LATENCY) : "exactly ", HIT_LATENCY + extra));
+      if (entry.fixed_latency && last_ready_low < entry.accepted)
+        check_reload(entry, t, east_clear_since, last_port_idle, status_name(status));
       if (trace)
         $display("trace %0d: left serial %0d key %h %s host %0d latency %0d%s", t, serial, key,
                  status_name(status), host, latency, entry.plain_hit ? " plain" : "");
-      if (entry.plain_hit && (entry.may_wait || held(entry))) begin
+      if (entry.plain_hit && (entry.may_wait || may_divert(entry))) begin
         waiting_hits++;
         if (latency > waiting_hit_latency_max)
           waiting_hit_latency_max = latency;

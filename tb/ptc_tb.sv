@@ -196,8 +196,6 @@ module ptc_tb;
   int dev_idle_pct = 0;
   longint dev_stalled = 0;
   longint dev_accepted = 0;
-  longint last_accepted_serial = -1;
-  bit port_closed_after = 1'b0;
 
   // headers followed one by one, by serial
   longint watch_accepted[longint];
@@ -211,6 +209,7 @@ module ptc_tb;
   bit host_burst_level = 1'b1;
   longint last_ready_low = -1;
   longint last_port_idle = -1;
+  longint east_clear_since = -1;
   bit host_held = 1'b0;
   logic [127:0] held_header;
   logic [1:0] held_host;
@@ -359,16 +358,11 @@ module ptc_tb;
   task automatic monitor_dev();
     if (dev_req_valid && !dev_req_ready)
       dev_stalled++;
-    if (!dev_req_ready && port_closed_after)
-      model.port_held(last_accepted_serial);
-    else
-      port_closed_after = 1'b0;
+    model.port_sampled(dev_req_ready, edge_count);
     if (dev_req_valid && dev_req_ready) begin
       longint serial = dev_req_header[63:40];
       model.header_accepted(dev_req_header, edge_count);
       dev_accepted++;
-      last_accepted_serial = serial;
-      port_closed_after = 1'b1;
       if (watch_accepted.exists(serial))
         watch_accepted[serial] = edge_count;
       dev_presenting = 1'b0;
@@ -377,8 +371,12 @@ module ptc_tb;
   endtask
 
   task automatic monitor_host();
-    if (!host_req_ready)
+    if (!host_req_ready) begin
       last_ready_low = edge_count;
+      east_clear_since = -1;
+    end else if (!host_req_valid && east_clear_since < 0) begin
+      east_clear_since = edge_count;
+    end
     if (host_held && !in_reset) begin
       if (!host_req_valid || host_req_header != held_header || host_req_host != held_host ||
           host_req_domain != held_domain || host_req_status != held_status)
@@ -390,7 +388,7 @@ module ptc_tb;
       bit waits = model.may_wait(host_req_header);
       int latency;
       latency = model.header_left(host_req_header, host_req_host, host_req_domain, host_req_status,
-                                  edge_count, last_ready_low, last_port_idle);
+                                  edge_count, last_ready_low, last_port_idle, east_clear_since);
       if (watch_latency.exists(serial)) begin
         watch_latency[serial] = latency;
         watch_status[serial] = host_req_status;
@@ -861,6 +859,8 @@ module ptc_tb;
       model.report_lost();
     $display("reset: outputs active up to %0d edges after rst_n fell; ports opened %0d (dev) %0d (inv) %0d (ahb) edges after it rose",
              entry_active_max, dev_open_max, inv_open_max, ahb_open_max);
+    $display("west port: %0d hits seen diverted to the hold queue, %0d of them last in the queue and timed against the port's opening",
+             model.diverted_seen, model.queue_ends_seen);
     $display("FIGURE cycles %0d", edge_count);
     if (model.failures == 0)
       $display("BENCH PASS");
@@ -1159,10 +1159,10 @@ module ptc_tb;
   endtask
 
   // Every header of a key whose walk is held waits in one park pool, but for
-  // one more that the west port may hold while the pool is full.
+  // the two that the hold queue of the west port may take while the pool is full.
   task automatic check_parked(bit [35:0] key);
-    if (model.pending_of_key(key) > park_slots + 1)
-      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots and the one held at the west port",
+    if (model.pending_of_key(key) > park_slots + 2)
+      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots and the two places of the hold queue",
                            model.pending_of_key(key), key, park_slots));
   endtask
 
@@ -1736,6 +1736,58 @@ module ptc_tb;
     end
   endtask
 
+  // A hit of a host whose pool is full leads the hold queue, and a hit of
+  // another host accepted on the next edge follows it. Both stay there, with
+  // the port closed, until the full host has a park slot again, and the model
+  // times each from its reload at the west port.
+  task automatic hold_queue_pair(bit [7:0] full_bus, bit [35:0] hot[$]);
+    bit [35:0] key;
+    bit [35:0] lead_key;
+    bit [35:0] follow_key;
+    bit [35:0] next_key;
+    bit [43:0] leaf_at;
+    longint lead;
+    longint follow;
+    longint next;
+    longint diverted_before = model.diverted_seen;
+    longint ends_before = model.queue_ends_seen;
+    foreach (hot[i]) begin
+      bit [1:0] host = world.bus_host[hot[i][15:8]];
+      if (host == world.bus_host[full_bus])
+        lead_key = hot[i];
+      else if (host == 2'd0)
+        follow_key = hot[i];
+      else
+        next_key = hot[i];
+    end
+    key = world.new_key(full_bus);
+    world.build(key, 100, 100, 4'hF);
+    leaf_at = world.leaf_at(key);
+    hold(world.bus_host[full_bus], leaf_at);
+    stream(key, park_slots);
+    wait_read(world.bus_host[full_bus], leaf_at);
+    wait_sent();
+    step(FILL_SETTLE);
+
+    send_watched(lead_key, 0, lead);
+    send_watched(follow_key, 0, follow);
+    send_watched(next_key, 0, next);
+    step(100);
+    if (watch_accepted[follow] != watch_accepted[lead] + 1)
+      model.fail($sformatf("hold queue: the two hits were accepted at edges %0d and %0d, not on consecutive edges",
+                           watch_accepted[lead], watch_accepted[follow]));
+    if (watch_latency[lead] >= 0 || watch_latency[follow] >= 0 || watch_accepted[next] >= 0)
+      model.fail($sformatf("hold queue: with the park pool of host %0d full, its hit and the hit behind it left after %0d and %0d cycles and the next header was accepted at edge %0d (-1: not yet)",
+                           world.bus_host[full_bus], watch_latency[lead], watch_latency[follow], watch_accepted[next]));
+    release_at(world.bus_host[full_bus], leaf_at, edge_count + 1);
+    wait_quiet();
+    $display("pressure: a hit of the full host and one behind it waited %0d and %0d cycles in the hold queue",
+             watch_latency[lead] - HIT_LATENCY, watch_latency[follow] - HIT_LATENCY);
+    if (model.diverted_seen - diverted_before < 2 || model.queue_ends_seen - ends_before < 1)
+      model.fail($sformatf("hold queue: the model saw %0d of the two hits diverted and timed %0d queue ends",
+                           model.diverted_seen - diverted_before, model.queue_ends_seen - ends_before));
+  endtask
+
   task automatic test_pressure();
     bit [7:0] buses[$];
     bit [35:0] hot[$];
@@ -1778,6 +1830,7 @@ module ptc_tb;
     release_at(2'd1, leaf_at, edge_count + 1);
     wait_quiet();
     $display("pressure: the west port held a header for %0d edges while the park pool was full", dev_stalled - stalled_before);
+    hold_queue_pair(buses[1], hot);
 
     // more missing keys than entries in host 2, with hits of host 2 between
     for (int i = 0; i < miss_entries + 8; i++) begin
