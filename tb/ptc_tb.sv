@@ -2473,48 +2473,76 @@ module ptc_tb;
   endtask
 
   // ====================================================================
-  // wait_rebind: a header in the wait list across a binding change and the
+  // wait_rebind: headers in the wait list across a binding change and the
   // invalidation that follows it
 
-  task automatic test_wait_rebind();
-    bit [7:0] moved = 8'hB6;
-    bit [7:0] busy = 8'hB7;
-    bit [24:0] old_base;
+  // Headers of the moved bus wait for an entry of host 0 with the old
+  // directory base. Software moves the bus, invalidates host 0 and, once the
+  // completion is taken, reuses the old directory pages for a leaf table in
+  // which the key is not present. A header of each key sent then must be
+  // translated through the new tables, and no old page may be read after the
+  // completion. Each waiting header keeps its own mark of age, so one round
+  // puts them in the pool slots after the entries' headers, and the other
+  // turns the pool over first so that they take the slots at its start.
+  task automatic wait_rebind_round(bit [7:0] moved, bit [7:0] busy, bit turn_over);
     bit [24:0] new_base;
-    bit [35:0] key;
     bit [35:0] walking[$];
-    bit [28:0] reused;
-    bit [45:0] old_dir;
-    bit [45:0] reused_leaf;
-    longint first;
-    longint second;
+    bit [35:0] fillers[$];
+    bit [35:0] keys[$];
+    bit [45:0] old_dirs[$];
+    bit [45:0] old_leaves[$];
+    bit [45:0] reused_leaves[$];
+    longint firsts[$];
+    longint seconds[$];
+    int waiting;
     inv_item item;
-    walk_latency_min = 40;
-    walk_latency_max = 60;
-    old_base = world.new_dir_base();
+    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
     new_base = world.new_dir_base();
-    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, old_base);
-    bind_bus(busy, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
-    key = world.new_key(moved);
-    world.build(key, 100, 100, 4'hF);
-    world.build_in(key, 2'd0, new_base, 100, 100, 4'hF, 1'b0, 0);
-    old_dir = place(2'd0, dir_of(key));
 
-    // every entry of host 0 waits for a level-1 answer, and eight misses wait for an entry
-    for (int i = 0; i < miss_entries + 8; i++) begin
+    // every entry of host 0 waits for a level-1 answer
+    for (int i = 0; i < miss_entries; i++) begin
       bit [35:0] fresh = lone_key(busy);
-      if (i < miss_entries) begin
-        hold(2'd0, dir_of(fresh));
-        walking.push_back(fresh);
-      end
+      hold(2'd0, dir_of(fresh));
+      walking.push_back(fresh);
       send_key(fresh);
     end
     foreach (walking[i])
       wait_read(2'd0, dir_of(walking[i]));
     wait_sent(1000);
 
-    // H1 waits behind them with the old directory base
-    send_watched(key, 0, first);
+    // The fillers wait for entries in the slots after the walking headers and
+    // take the entries over as those headers leave, which frees the first slots.
+    if (turn_over) begin
+      for (int i = 0; i < miss_entries; i++) begin
+        bit [35:0] fresh = lone_key(busy);
+        hold(2'd0, dir_of(fresh));
+        fillers.push_back(fresh);
+        send_key(fresh);
+      end
+      wait_sent(1000);
+      step(20);
+      foreach (walking[i])
+        release_at(2'd0, dir_of(walking[i]), edge_count + 1 + i);
+      foreach (fillers[i])
+        wait_read(2'd0, dir_of(fillers[i]));
+      foreach (walking[i])
+        while (model.pending_of_key(walking[i]) > 0)
+          step();
+      walking = fillers;
+    end
+
+    // the headers of the moved bus fill the free slots of the wait list
+    waiting = turn_over ? miss_entries : park_slots - miss_entries;
+    for (int i = 0; i < waiting; i++) begin
+      bit [35:0] key = lone_key(moved);
+      longint serial;
+      world.build_in(key, 2'd0, new_base, 100, 100, 4'hF, 1'b0, 0);
+      keys.push_back(key);
+      old_dirs.push_back(place(2'd0, dir_of(key)));
+      old_leaves.push_back(place(2'd0, world.leaf_at(key)));
+      send_watched(key, 0, serial);
+      firsts.push_back(serial);
+    end
     wait_sent(1000);
     step(20);
 
@@ -2526,29 +2554,56 @@ module ptc_tb;
       release_at(2'd0, dir_of(walking[i]), item.accepted + 10 + i);
     wait_done(item, 5000, "wait_rebind");
 
-    // Then it reuses the old directory page: the key's entry there names a
-    // leaf table in which the key is not present.
-    reused = world.new_leaf_base(2'd0);
-    reused_leaf = place(2'd0, leaf_address(reused, key));
-    model.note_leaf(2'd0, leaf_address(reused, key), key);
-    model.write_word(2'd0, leaf_address(reused, key), world.absent_entry(), world.now);
-    model.write_word(2'd0, dir_address(old_base, key), world.dir_entry(reused), world.now);
+    // The waiting headers walked through the old base before the completion.
+    foreach (keys[i]) begin
+      if (!read_seen.exists(old_dirs[i]) || read_seen[old_dirs[i]] > item.completed)
+        model.fail($sformatf("wait_rebind: key %h waited for an entry with the old directory base when the invalidation came, but its level-1 read there %s before the completion at edge %0d",
+                             keys[i], read_seen.exists(old_dirs[i]) ? $sformatf("went out at edge %0d, not", read_seen[old_dirs[i]]) : "had not gone out",
+                             item.completed));
+      if (read_waiting(2'd0, old_dirs[i][43:0]) || read_waiting(2'd0, old_leaves[i][43:0]))
+        model.fail($sformatf("wait_rebind: the completion was taken at edge %0d while a read of the old tables of key %h was outstanding",
+                             item.completed, keys[i]));
+    end
+
+    // The old directory pages now name leaf tables without the keys.
+    foreach (keys[i]) begin
+      bit [28:0] reused = world.new_leaf_base(2'd0);
+      bit [43:0] reused_at = leaf_address(reused, keys[i]);
+      model.note_leaf(2'd0, reused_at, keys[i]);
+      model.write_word(2'd0, reused_at, world.absent_entry(), world.now);
+      model.write_word(2'd0, old_dirs[i][43:0], world.dir_entry(reused), world.now);
+      reused_leaves.push_back(place(2'd0, reused_at));
+    end
     step(3);
-    send_watched(key, 0, second);
+    foreach (keys[i]) begin
+      longint serial;
+      send_watched(keys[i], 0, serial);
+      seconds.push_back(serial);
+    end
     wait_quiet();
 
-    $display("wait_rebind: completion taken at edge %0d; H1 (accepted edge %0d) left %s after %0d cycles, H2 (accepted edge %0d) left %s",
-             item.completed, watch_accepted[first], status_name(watch_status[first]), watch_latency[first],
-             watch_accepted[second], status_name(watch_status[second]));
-    if (read_seen.exists(old_dir) && read_seen[old_dir] > item.completed)
-      model.fail($sformatf("wait_rebind: the key's level-1 entry was read through the old directory base %h at edge %0d, %0d edges after the completion of the invalidation that followed the binding change",
-                           old_base, read_seen[old_dir], read_seen[old_dir] - item.completed));
-    if (read_seen.exists(reused_leaf))
-      model.fail($sformatf("wait_rebind: the leaf table that the reused directory page names was read at edge %0d",
-                           read_seen[reused_leaf]));
-    if (watch_status[second] != TRANSLATED)
-      model.fail($sformatf("wait_rebind: H2, accepted %0d edges after the completion, left %s; the binding in force at its acceptance (base %h) gives TRANSLATED",
-                           watch_accepted[second] - item.completed, status_name(watch_status[second]), new_base));
+    $display("wait_rebind: %0d headers waited in the pool slots %0s; the completion came %0d edges after acceptance, and the first of them left after %0d cycles",
+             keys.size(), turn_over ? "at its start" : "after the entries' headers", item.completed - item.accepted,
+             watch_latency[firsts[0]]);
+    foreach (keys[i]) begin
+      if (read_seen.exists(old_dirs[i]) && read_seen[old_dirs[i]] > item.completed)
+        model.fail($sformatf("wait_rebind: key %h's level-1 entry was read through the old directory base at edge %0d, %0d edges after the completion of the invalidation that followed the binding change",
+                             keys[i], read_seen[old_dirs[i]], read_seen[old_dirs[i]] - item.completed));
+      if (read_seen.exists(reused_leaves[i]))
+        model.fail($sformatf("wait_rebind: the leaf table that the reused directory page of key %h names was read at edge %0d",
+                             keys[i], read_seen[reused_leaves[i]]));
+      if (watch_status[seconds[i]] != TRANSLATED)
+        model.fail($sformatf("wait_rebind: key %h, sent after the completion, left %s; the binding in force at its acceptance (base %h) gives TRANSLATED",
+                             keys[i], status_name(watch_status[seconds[i]]), new_base));
+    end
+  endtask
+
+  task automatic test_wait_rebind();
+    walk_latency_min = 40;
+    walk_latency_max = 60;
+    bind_bus(8'hB7, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
+    wait_rebind_round(8'hB6, 8'hB7, 1'b0);
+    wait_rebind_round(8'hB8, 8'hB7, 1'b1);
   endtask
 
   // ====================================================================
