@@ -1627,7 +1627,7 @@ package ptc_model_pkg;
         fail($sformatf("%s was loaded into the west port register from the hold queue at edge %0d, after dev_req_ready had risen at edge %0d",
                        header_text, reload, open));
       else if (last && open != reload)
-        fail($sformatf("%s, the last header of the hold queue, was loaded into the west port register at edge %0d (nine cycles before the east port register), but dev_req_ready %s",
+        fail($sformatf("%s the last header of the hold queue, was loaded into the west port register at edge %0d (nine cycles before the east port register), but dev_req_ready %s",
                        header_text, reload, (open < 0) ? "has not risen since" : $sformatf("rose at edge %0d", open)));
       else if (!last && open == reload)
         fail($sformatf("%s led the hold queue with serial %0d behind it, yet dev_req_ready rose on its own reload at edge %0d",
