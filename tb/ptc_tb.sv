@@ -196,8 +196,6 @@ module ptc_tb;
   int dev_idle_pct = 0;
   longint dev_stalled = 0;
   longint dev_accepted = 0;
-  longint last_accepted_serial = -1;
-  bit port_closed_after = 1'b0;
 
   // headers followed one by one, by serial
   longint watch_accepted[longint];
@@ -211,6 +209,7 @@ module ptc_tb;
   bit host_burst_level = 1'b1;
   longint last_ready_low = -1;
   longint last_port_idle = -1;
+  longint east_clear_since = -1;
   bit host_held = 1'b0;
   logic [127:0] held_header;
   logic [1:0] held_host;
@@ -359,16 +358,11 @@ module ptc_tb;
   task automatic monitor_dev();
     if (dev_req_valid && !dev_req_ready)
       dev_stalled++;
-    if (!dev_req_ready && port_closed_after)
-      model.port_held(last_accepted_serial);
-    else
-      port_closed_after = 1'b0;
+    model.port_sampled(dev_req_ready, edge_count);
     if (dev_req_valid && dev_req_ready) begin
       longint serial = dev_req_header[63:40];
       model.header_accepted(dev_req_header, edge_count);
       dev_accepted++;
-      last_accepted_serial = serial;
-      port_closed_after = 1'b1;
       if (watch_accepted.exists(serial))
         watch_accepted[serial] = edge_count;
       dev_presenting = 1'b0;
@@ -377,8 +371,12 @@ module ptc_tb;
   endtask
 
   task automatic monitor_host();
-    if (!host_req_ready)
+    if (!host_req_ready) begin
       last_ready_low = edge_count;
+      east_clear_since = -1;
+    end else if (!host_req_valid && east_clear_since < 0) begin
+      east_clear_since = edge_count;
+    end
     if (host_held && !in_reset) begin
       if (!host_req_valid || host_req_header != held_header || host_req_host != held_host ||
           host_req_domain != held_domain || host_req_status != held_status)
@@ -390,7 +388,7 @@ module ptc_tb;
       bit waits = model.may_wait(host_req_header);
       int latency;
       latency = model.header_left(host_req_header, host_req_host, host_req_domain, host_req_status,
-                                  edge_count, last_ready_low, last_port_idle);
+                                  edge_count, last_ready_low, last_port_idle, east_clear_since);
       if (watch_latency.exists(serial)) begin
         watch_latency[serial] = latency;
         watch_status[serial] = host_req_status;
@@ -861,6 +859,8 @@ module ptc_tb;
       model.report_lost();
     $display("reset: outputs active up to %0d edges after rst_n fell; ports opened %0d (dev) %0d (inv) %0d (ahb) edges after it rose",
              entry_active_max, dev_open_max, inv_open_max, ahb_open_max);
+    $display("west port: %0d hits seen diverted to the hold queue, %0d of them last in the queue and timed against the port's opening",
+             model.diverted_seen, model.queue_ends_seen);
     $display("FIGURE cycles %0d", edge_count);
     if (model.failures == 0)
       $display("BENCH PASS");
@@ -1159,10 +1159,10 @@ module ptc_tb;
   endtask
 
   // Every header of a key whose walk is held waits in one park pool, but for
-  // one more that the west port may hold while the pool is full.
+  // the two that the hold queue of the west port may take while the pool is full.
   task automatic check_parked(bit [35:0] key);
-    if (model.pending_of_key(key) > park_slots + 1)
-      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots and the one held at the west port",
+    if (model.pending_of_key(key) > park_slots + 2)
+      model.fail($sformatf("%0d headers of key %h wait for one walk, more than the %0d park slots and the two places of the hold queue",
                            model.pending_of_key(key), key, park_slots));
   endtask
 
@@ -1736,6 +1736,58 @@ module ptc_tb;
     end
   endtask
 
+  // A hit of a host whose pool is full leads the hold queue, and a hit of
+  // another host accepted on the next edge follows it. Both stay there, with
+  // the port closed, until the full host has a park slot again, and the model
+  // times each from its reload at the west port.
+  task automatic hold_queue_pair(bit [7:0] full_bus, bit [35:0] hot[$]);
+    bit [35:0] key;
+    bit [35:0] lead_key;
+    bit [35:0] follow_key;
+    bit [35:0] next_key;
+    bit [43:0] leaf_at;
+    longint lead;
+    longint follow;
+    longint next;
+    longint diverted_before = model.diverted_seen;
+    longint ends_before = model.queue_ends_seen;
+    foreach (hot[i]) begin
+      bit [1:0] host = world.bus_host[hot[i][15:8]];
+      if (host == world.bus_host[full_bus])
+        lead_key = hot[i];
+      else if (host == 2'd0)
+        follow_key = hot[i];
+      else
+        next_key = hot[i];
+    end
+    key = world.new_key(full_bus);
+    world.build(key, 100, 100, 4'hF);
+    leaf_at = world.leaf_at(key);
+    hold(world.bus_host[full_bus], leaf_at);
+    stream(key, park_slots);
+    wait_read(world.bus_host[full_bus], leaf_at);
+    wait_sent();
+    step(FILL_SETTLE);
+
+    send_watched(lead_key, 0, lead);
+    send_watched(follow_key, 0, follow);
+    send_watched(next_key, 0, next);
+    step(100);
+    if (watch_accepted[follow] != watch_accepted[lead] + 1)
+      model.fail($sformatf("hold queue: the two hits were accepted at edges %0d and %0d, not on consecutive edges",
+                           watch_accepted[lead], watch_accepted[follow]));
+    if (watch_latency[lead] >= 0 || watch_latency[follow] >= 0 || watch_accepted[next] >= 0)
+      model.fail($sformatf("hold queue: with the park pool of host %0d full, its hit and the hit behind it left after %0d and %0d cycles and the next header was accepted at edge %0d (-1: not yet)",
+                           world.bus_host[full_bus], watch_latency[lead], watch_latency[follow], watch_accepted[next]));
+    release_at(world.bus_host[full_bus], leaf_at, edge_count + 1);
+    wait_quiet();
+    $display("pressure: a hit of the full host and one behind it waited %0d and %0d cycles in the hold queue",
+             watch_latency[lead] - HIT_LATENCY, watch_latency[follow] - HIT_LATENCY);
+    if (model.diverted_seen - diverted_before < 2 || model.queue_ends_seen - ends_before < 1)
+      model.fail($sformatf("hold queue: the model saw %0d of the two hits diverted and timed %0d queue ends",
+                           model.diverted_seen - diverted_before, model.queue_ends_seen - ends_before));
+  endtask
+
   task automatic test_pressure();
     bit [7:0] buses[$];
     bit [35:0] hot[$];
@@ -1778,6 +1830,7 @@ module ptc_tb;
     release_at(2'd1, leaf_at, edge_count + 1);
     wait_quiet();
     $display("pressure: the west port held a header for %0d edges while the park pool was full", dev_stalled - stalled_before);
+    hold_queue_pair(buses[1], hot);
 
     // more missing keys than entries in host 2, with hits of host 2 between
     for (int i = 0; i < miss_entries + 8; i++) begin
@@ -2420,48 +2473,76 @@ module ptc_tb;
   endtask
 
   // ====================================================================
-  // wait_rebind: a header in the wait list across a binding change and the
+  // wait_rebind: headers in the wait list across a binding change and the
   // invalidation that follows it
 
-  task automatic test_wait_rebind();
-    bit [7:0] moved = 8'hB6;
-    bit [7:0] busy = 8'hB7;
-    bit [24:0] old_base;
+  // Headers of the moved bus wait for an entry of host 0 with the old
+  // directory base. Software moves the bus, invalidates host 0 and, once the
+  // completion is taken, reuses the old directory pages for a leaf table in
+  // which the key is not present. A header of each key sent then must be
+  // translated through the new tables, and no old page may be read after the
+  // completion. Each waiting header keeps its own mark of age, so one round
+  // puts them in the pool slots after the entries' headers, and the other
+  // turns the pool over first so that they take the slots at its start.
+  task automatic wait_rebind_round(bit [7:0] moved, bit [7:0] busy, bit turn_over);
     bit [24:0] new_base;
-    bit [35:0] key;
     bit [35:0] walking[$];
-    bit [28:0] reused;
-    bit [45:0] old_dir;
-    bit [45:0] reused_leaf;
-    longint first;
-    longint second;
+    bit [35:0] fillers[$];
+    bit [35:0] keys[$];
+    bit [45:0] old_dirs[$];
+    bit [45:0] old_leaves[$];
+    bit [45:0] reused_leaves[$];
+    longint firsts[$];
+    longint seconds[$];
+    int waiting;
     inv_item item;
-    walk_latency_min = 40;
-    walk_latency_max = 60;
-    old_base = world.new_dir_base();
+    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
     new_base = world.new_dir_base();
-    bind_bus(moved, 1'b1, 2'd0, MODE_TRANSLATE, old_base);
-    bind_bus(busy, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
-    key = world.new_key(moved);
-    world.build(key, 100, 100, 4'hF);
-    world.build_in(key, 2'd0, new_base, 100, 100, 4'hF, 1'b0, 0);
-    old_dir = place(2'd0, dir_of(key));
 
-    // every entry of host 0 waits for a level-1 answer, and eight misses wait for an entry
-    for (int i = 0; i < miss_entries + 8; i++) begin
+    // every entry of host 0 waits for a level-1 answer
+    for (int i = 0; i < miss_entries; i++) begin
       bit [35:0] fresh = lone_key(busy);
-      if (i < miss_entries) begin
-        hold(2'd0, dir_of(fresh));
-        walking.push_back(fresh);
-      end
+      hold(2'd0, dir_of(fresh));
+      walking.push_back(fresh);
       send_key(fresh);
     end
     foreach (walking[i])
       wait_read(2'd0, dir_of(walking[i]));
     wait_sent(1000);
 
-    // H1 waits behind them with the old directory base
-    send_watched(key, 0, first);
+    // The fillers wait for entries in the slots after the walking headers and
+    // take the entries over as those headers leave, which frees the first slots.
+    if (turn_over) begin
+      for (int i = 0; i < miss_entries; i++) begin
+        bit [35:0] fresh = lone_key(busy);
+        hold(2'd0, dir_of(fresh));
+        fillers.push_back(fresh);
+        send_key(fresh);
+      end
+      wait_sent(1000);
+      step(20);
+      foreach (walking[i])
+        release_at(2'd0, dir_of(walking[i]), edge_count + 1 + i);
+      foreach (fillers[i])
+        wait_read(2'd0, dir_of(fillers[i]));
+      foreach (walking[i])
+        while (model.pending_of_key(walking[i]) > 0)
+          step();
+      walking = fillers;
+    end
+
+    // the headers of the moved bus fill the free slots of the wait list
+    waiting = turn_over ? miss_entries : park_slots - miss_entries;
+    for (int i = 0; i < waiting; i++) begin
+      bit [35:0] key = lone_key(moved);
+      longint serial;
+      world.build_in(key, 2'd0, new_base, 100, 100, 4'hF, 1'b0, 0);
+      keys.push_back(key);
+      old_dirs.push_back(place(2'd0, dir_of(key)));
+      old_leaves.push_back(place(2'd0, world.leaf_at(key)));
+      send_watched(key, 0, serial);
+      firsts.push_back(serial);
+    end
     wait_sent(1000);
     step(20);
 
@@ -2473,29 +2554,56 @@ module ptc_tb;
       release_at(2'd0, dir_of(walking[i]), item.accepted + 10 + i);
     wait_done(item, 5000, "wait_rebind");
 
-    // Then it reuses the old directory page: the key's entry there names a
-    // leaf table in which the key is not present.
-    reused = world.new_leaf_base(2'd0);
-    reused_leaf = place(2'd0, leaf_address(reused, key));
-    model.note_leaf(2'd0, leaf_address(reused, key), key);
-    model.write_word(2'd0, leaf_address(reused, key), world.absent_entry(), world.now);
-    model.write_word(2'd0, dir_address(old_base, key), world.dir_entry(reused), world.now);
+    // The waiting headers walked through the old base before the completion.
+    foreach (keys[i]) begin
+      if (!read_seen.exists(old_dirs[i]) || read_seen[old_dirs[i]] > item.completed)
+        model.fail($sformatf("wait_rebind: key %h waited for an entry with the old directory base when the invalidation came, but its level-1 read there %s before the completion at edge %0d",
+                             keys[i], read_seen.exists(old_dirs[i]) ? $sformatf("went out at edge %0d, not", read_seen[old_dirs[i]]) : "had not gone out",
+                             item.completed));
+      if (read_waiting(2'd0, old_dirs[i][43:0]) || read_waiting(2'd0, old_leaves[i][43:0]))
+        model.fail($sformatf("wait_rebind: the completion was taken at edge %0d while a read of the old tables of key %h was outstanding",
+                             item.completed, keys[i]));
+    end
+
+    // The old directory pages now name leaf tables without the keys.
+    foreach (keys[i]) begin
+      bit [28:0] reused = world.new_leaf_base(2'd0);
+      bit [43:0] reused_at = leaf_address(reused, keys[i]);
+      model.note_leaf(2'd0, reused_at, keys[i]);
+      model.write_word(2'd0, reused_at, world.absent_entry(), world.now);
+      model.write_word(2'd0, old_dirs[i][43:0], world.dir_entry(reused), world.now);
+      reused_leaves.push_back(place(2'd0, reused_at));
+    end
     step(3);
-    send_watched(key, 0, second);
+    foreach (keys[i]) begin
+      longint serial;
+      send_watched(keys[i], 0, serial);
+      seconds.push_back(serial);
+    end
     wait_quiet();
 
-    $display("wait_rebind: completion taken at edge %0d; H1 (accepted edge %0d) left %s after %0d cycles, H2 (accepted edge %0d) left %s",
-             item.completed, watch_accepted[first], status_name(watch_status[first]), watch_latency[first],
-             watch_accepted[second], status_name(watch_status[second]));
-    if (read_seen.exists(old_dir) && read_seen[old_dir] > item.completed)
-      model.fail($sformatf("wait_rebind: the key's level-1 entry was read through the old directory base %h at edge %0d, %0d edges after the completion of the invalidation that followed the binding change",
-                           old_base, read_seen[old_dir], read_seen[old_dir] - item.completed));
-    if (read_seen.exists(reused_leaf))
-      model.fail($sformatf("wait_rebind: the leaf table that the reused directory page names was read at edge %0d",
-                           read_seen[reused_leaf]));
-    if (watch_status[second] != TRANSLATED)
-      model.fail($sformatf("wait_rebind: H2, accepted %0d edges after the completion, left %s; the binding in force at its acceptance (base %h) gives TRANSLATED",
-                           watch_accepted[second] - item.completed, status_name(watch_status[second]), new_base));
+    $display("wait_rebind: %0d headers waited in the pool slots %0s; the completion came %0d edges after acceptance, and the first of them left after %0d cycles",
+             keys.size(), turn_over ? "at its start" : "after the entries' headers", item.completed - item.accepted,
+             watch_latency[firsts[0]]);
+    foreach (keys[i]) begin
+      if (read_seen.exists(old_dirs[i]) && read_seen[old_dirs[i]] > item.completed)
+        model.fail($sformatf("wait_rebind: key %h's level-1 entry was read through the old directory base at edge %0d, %0d edges after the completion of the invalidation that followed the binding change",
+                             keys[i], read_seen[old_dirs[i]], read_seen[old_dirs[i]] - item.completed));
+      if (read_seen.exists(reused_leaves[i]))
+        model.fail($sformatf("wait_rebind: the leaf table that the reused directory page of key %h names was read at edge %0d",
+                             keys[i], read_seen[reused_leaves[i]]));
+      if (watch_status[seconds[i]] != TRANSLATED)
+        model.fail($sformatf("wait_rebind: key %h, sent after the completion, left %s; the binding in force at its acceptance (base %h) gives TRANSLATED",
+                             keys[i], status_name(watch_status[seconds[i]]), new_base));
+    end
+  endtask
+
+  task automatic test_wait_rebind();
+    walk_latency_min = 40;
+    walk_latency_max = 60;
+    bind_bus(8'hB7, 1'b1, 2'd0, MODE_TRANSLATE, world.new_dir_base());
+    wait_rebind_round(8'hB6, 8'hB7, 1'b0);
+    wait_rebind_round(8'hB8, 8'hB7, 1'b1);
   endtask
 
   // ====================================================================
