@@ -75,7 +75,7 @@ Parameters
 ``MISS_ENTRIES`` (default 8, allowed 8 to 24) is the number of miss-status
 entries of a partition, and so the number of walks outstanding per host. The
 park pool holds ``PARK_SLOTS`` = max(2 x ``MISS_ENTRIES``, ``MISS_ENTRIES`` + 12)
-headers; the 12 covers the credit loop (below). The egress buffer holds 16
+headers, so that 12 are free for the credit loop (below). The egress buffer holds 16
 headers. ``ptc_top`` instantiates ``ptc_host`` with no parameter override.
 
 Pipeline
@@ -291,11 +291,13 @@ the full host gets its park credits back.
 
 The park credit comes back when the header leaves its partition, which is
 seen as ``result_valid`` at the east station. Every header leaves its
-partition exactly once, directly or after parking. The credit loop, from the
-accepting edge to the counter that decides on the next header, is 11 cycles, so
-a host that has fewer than 12 free park slots cannot take a header every
-cycle. ``PARK_SLOTS`` leaves 12 free even when every entry holds one parked
-miss.
+partition exactly once, directly or after parking. The credit loop is 9
+cycles. A header loaded into the west port register at edge 0 takes its credit
+at edge 1, the east station registers its ``result_valid`` at edge 8, and the count
+and the host's credit bit take it back at edge 9, in time for the header
+loaded then. A host that has fewer than 9 free park slots therefore cannot
+take a header every cycle. ``PARK_SLOTS`` leaves 12 free even when every entry
+holds one parked miss.
 
 Egress credits count the places of the 16-entry egress buffer. One is taken
 for every slot that will bring a header to edge 9: an accepted header, a
