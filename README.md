@@ -122,6 +122,14 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
 - The design's assertions hold only once its reset has acted: the partition's
   reset passes three registers of the top, which hold their power-up values
   for three edges. The bench turns assertions off until then.
+- The bench reads a held header's reload into the west port register from
+  the ports alone. For the last header of the hold queue it is exact (the edge
+  that raises `dev_req_ready`, when the east port has been empty since
+  `host_req_ready` was last low); for the first of two it is only bounded
+  (two edges or more after acceptance, and before the port opens), and a
+  hit's nine cycles are checked from that bound. The bench also holds the
+  park slots plus two to each key, not to each host, since a header's exit
+  from its partition shows at no port.
 - Mutants 15, 22, 26 and 91 of the partition are caught only by the
   partition-level bench (`tb/ptc_host_tb.sv`), which does not count at a
   release; the top bench alone catches 27 of 30 and 19 of 20 there.
