@@ -126,8 +126,8 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   the ports alone. For the last header of the hold queue it is exact (the edge
   that raises `dev_req_ready`, when the east port has been empty since
   `host_req_ready` was last low); for the first of two it is only bounded
-  (two edges or more after acceptance, and before the port opens), and a
-  hit's nine cycles are checked from that bound. The bench also holds the
+  (two edges or more after acceptance, and before the port opens), so its
+  nine cycles are checked only within that window. The bench also holds the
   park slots plus two to each key, not to each host, since a header's exit
   from its partition shows at no port.
 - Mutants 15, 22, 26 and 91 of the partition are caught only by the
