@@ -12,7 +12,13 @@ the layout needs only a new GDS. They serve two ends:
   cell (BUFx2, RVT) may take the hold buffer HB2xp67 of the same outline, if
   top_swap_fit.tcl finds that its routed vias still meet the new pins;
 - hold: a path under the hold margin at either corner gets its launch register,
-  or else a data cell nearest its end, made slower.
+  or else a data cell nearest its end, made slower;
+- setup: a path of the top's own cells under the setup margin at SS gets its
+  RVT data cells made LVT, unless a swap of that cell broke a hold path.
+
+When the partitions' own sinks already spread further than the skew limit
+less its margin, no arrival of the top's sinks meets the limit, and the
+clock cells are left as they are.
 
 Each round runs top_swap_probe.tcl in four OpenSTA sessions, mode func, with
 the swaps so far: both levels flat (netlists and parasitics) at SS and FF,
@@ -82,6 +88,13 @@ def twin(cell):
         return cell[:-1] + "R"
     if cell.endswith("_ASAP7_75t_SL"):
         return cell[:-2] + "L"
+    return None
+
+
+def faster(cell):
+    """The faster flavour of a cell within the top's (LVT and RVT), or None."""
+    if cell.endswith("_ASAP7_75t_R"):
+        return cell[:-1] + "L"
     return None
 
 
@@ -212,7 +225,7 @@ def skew_window(args, sinks):
     allm = [s["mean"] for s in sinks]
     floor = max(part) - args.skew_limit + args.skew_margin
     ceil = min(part) + args.skew_limit - args.skew_margin
-    return floor, ceil, max(allm) - min(allm)
+    return floor, ceil, max(allm) - min(allm), max(part) - min(part)
 
 
 def main():
@@ -267,14 +280,19 @@ def main():
         state = {}
         owed = {}
         for corner in CORNERS:
-            floor, ceil, skew = skew_window(args, data[corner]["sinks"])
-            low = [s for s in data[corner]["sinks"] if s["level"] == "top" and s["mean"] < floor]
-            high = [s for s in data[corner]["sinks"] if s["level"] == "top" and s["mean"] > ceil]
+            floor, ceil, skew, span = skew_window(args, data[corner]["sinks"])
+            chase = not args.no_skew and span <= args.skew_limit - args.skew_margin
+            low = [s for s in data[corner]["sinks"] if chase and s["level"] == "top" and s["mean"] < floor]
+            high = [s for s in data[corner]["sinks"] if chase and s["level"] == "top" and s["mean"] > ceil]
             holds = [p for p in data[corner]["hold"] if p["slack"] < args.hold_margin
                      and (p["cells"] or p["slack"] < baseline[corner].get(("hold", p["key"]), 1e9) - 0.5)]
             setups = [p for p in data[corner]["setup"] if p["slack"] < args.setup_margin
                       and p["slack"] < baseline[corner].get(("setup", p["key"]), 1e9) - 0.5]
-            state[corner] = (floor, ceil, skew, low, high, holds, setups)
+            # Paths already under the margin before any swap, which the swaps
+            # so far have not made worse: owed a faster data path
+            owed_setup = [p for p in data[corner]["setup"] if corner == "SS" and p["slack"] < args.setup_margin
+                          and p["slack"] >= baseline[corner].get(("setup", p["key"]), 1e9) - 0.5]
+            state[corner] = (floor, ceil, skew, low, high, holds, setups, owed_setup, span)
             for sink in low:
                 owed[sink["name"]] = max(owed.get(sink["name"], 0.0), floor - sink["mean"])
         top_regs = [s for s in data["SS"]["sinks"] if s["level"] == "top" and s["kind"] == "register"]
@@ -287,22 +305,34 @@ def main():
         worst_holds = [p["slack"] for c in CORNERS for p in data[c]["hold"]]
         say(f"round {number}: {len(swaps)} cells swapped")
         for corner in CORNERS:
-            floor, ceil, skew, low, high, holds, setups = state[corner]
+            floor, ceil, skew, low, high, holds, setups, owed_setup, span = state[corner]
             worst_hold = min([p["slack"] for p in data[corner]["hold"]], default=None)
             worst_setup = min([p["slack"] for p in data[corner]["setup"]], default=None)
             say(f"  {corner}: skew over both levels {skew:.1f} ps; top sinks under {floor:.1f} ps: {len(low)},"
                 f" over {ceil:.1f} ps: {len(high)}; hold under {args.hold_margin} ps: {len(holds)}"
                 f" (worst {worst_hold}); setup under {args.setup_margin} ps: {len(setups)} (worst {worst_setup});"
                 f" slew or capacitance over limit: {len(data[corner]['drv'])} cells")
+            if span > args.skew_limit - args.skew_margin:
+                say(f"  {corner}: the partitions' own sinks spread over {span:.1f} ps, more than the skew limit"
+                    f" less its margin, so the clock cells are left as they are")
+            if owed_setup:
+                say(f"  {corner}: {len(owed_setup)} setup endpoints owed from before the swaps, worst"
+                    f" {min(p['slack'] for p in owed_setup)} ps")
         say(f"  top registers: mean arrival {average:.1f} ps at SS, {len(port_far)} over {args.port_skew} ps from it;"
             f" clock pins over {args.clock_slew_slow} ps of slew at SS: {len(slewed)}")
 
         skew_ok = args.no_skew or all(not state[c][3] and not state[c][4] for c in CORNERS)
-        guards_ok = (all(not state[c][5] and not state[c][6] for c in CORNERS)
+        guards_ok = (all(not state[c][5] and not state[c][6] and not state[c][7] for c in CORNERS)
                      and not port_far and not slewed and not (drv & set(swaps)))
         unmet = []
         for corner in CORNERS:
-            floor, ceil, skew, low, high, holds, setups = state[corner]
+            floor, ceil, skew, low, high, holds, setups, owed_setup, span = state[corner]
+            if span > args.skew_limit - args.skew_margin:
+                unmet.append(f"skew over both levels {skew:.1f} ps at {corner}, the partitions' own sinks"
+                             f" {span:.1f} ps apart")
+            if owed_setup:
+                unmet.append(f"{len(owed_setup)} setup endpoints owed under {args.setup_margin} ps at {corner}, worst "
+                             f"{min(p['slack'] for p in owed_setup)} ps")
             if not args.no_skew and (low or high):
                 unmet.append(f"{len(low) + len(high)} top sinks outside the skew window at {corner}")
             if holds:
@@ -317,7 +347,9 @@ def main():
             unmet.append(f"{len(slewed)} clock pins over {args.clock_slew_slow} ps of slew")
         if drv & set(swaps):
             unmet.append(f"{len(drv & set(swaps))} swapped cells over a slew or capacitance limit")
-        measured.append((min(worst_holds, default=1e9), len(swaps), number, dict(swaps), list(unmet)))
+        worst_setup_ss = min([p["slack"] for p in data["SS"]["setup"]], default=1e9)
+        measured.append((min(min(worst_holds, default=1e9), worst_setup_ss), len(swaps), number, dict(swaps),
+                         list(unmet)))
         if skew_ok and guards_ok:
             final_ok = True
             break
@@ -347,6 +379,11 @@ def main():
                 early = [n for n, _ in launch if n in swaps and n not in capture]
                 if early:
                     revert(early[0], f"setup {path['slack']} ps at {corner} to {path['end']}, launch clock")
+        for corner in CORNERS:
+            for path in state[corner][5]:
+                for name, _ in path["cells"]:
+                    if name in swaps and swaps[name][2].startswith("setup"):
+                        revert(name, f"hold {path['slack']} ps at {corner} to {path['end']}")
         for name in sorted(drv & set(swaps)):
             revert(name, "slew or capacitance limit")
         for sink in slewed:
@@ -401,13 +438,23 @@ def main():
                             changed += 1
                             break
 
-        # Hold: the launch register, else the data cell nearest the end
+        # Setup: every RVT data cell of an owed path made LVT
+        for path in state["SS"][7]:
+            for name, cell in path["cells"]:
+                if name in swaps or name in forbidden or name in excluded or not faster(cell):
+                    continue
+                swaps[name] = (faster(cell), cell, f"setup {path['slack']} ps at SS to {path['end']}")
+                changed += 1
+
+        # Hold: the launch register, else the data cell nearest the end, but
+        # none that an owed setup path runs through
+        setup_cells = {n for p in state["SS"][7] for n, _ in p["cells"]}
         for corner in CORNERS:
             for path in state[corner][5]:
                 cells = path["cells"]
                 order = cells[:1] + list(reversed(cells[1:]))
                 for name, cell in order:
-                    if name in swaps or name in forbidden or not twin(cell):
+                    if name in swaps or name in forbidden or not twin(cell) or name in setup_cells:
                         continue
                     swaps[name] = (twin(cell), cell, f"hold {path['slack']} ps at {corner} to {path['end']}")
                     changed += 1
@@ -416,13 +463,13 @@ def main():
             say("  nothing more to change")
             break
 
-    # Goals not met: the swaps of the round with the best hold are applied,
-    # none if that is round 0. In run 33 the last round's swaps took hold at
-    # FF from -9.5 to -22.0 ps.
+    # Goals not met: the swaps of the round whose worst hold or setup slack
+    # is best are applied, none if that is round 0. In run 33 the last
+    # round's swaps took hold at FF from -9.5 to -22.0 ps.
     if not final_ok:
-        hold, count, number, chosen, unmet = max(measured, key=lambda m: (m[0], -m[1]))
+        worst, count, number, chosen, unmet = max(measured, key=lambda m: (m[0], -m[1]))
         swaps = chosen
-        say(f"applied: the swaps of round {number}, whose worst hold was {hold} ps")
+        say(f"applied: the swaps of round {number}, whose worst hold or setup slack was {worst} ps")
 
     write_swaps(os.path.join(args.out, "swaps.txt"))
     with open(os.path.join(args.out, "swaps_why.txt"), "w") as stream:
@@ -430,7 +477,9 @@ def main():
         for name in sorted(swaps):
             new, old, why = swaps[name]
             stream.write(f"{name}\t{new}\t{old}\t{why}\n")
-    if final_ok:
+    if final_ok and unmet:
+        say(f"top_swap: {len(swaps)} cells swapped; guards MET, goals NOT MET: {'; '.join(unmet)}")
+    elif final_ok:
         say(f"top_swap: {len(swaps)} cells swapped; guards and goals MET")
     else:
         say(f"top_swap: {len(swaps)} cells swapped; guards and goals NOT MET: {'; '.join(unmet)}")
