@@ -197,8 +197,7 @@ top-eco: $(TOP_BUILD)/eco.done
 
 # Threshold-voltage ECO on the routed top, after the timing ECO: top_swap.py
 # chooses LVT cells to make RVT, for the clock skew over both levels and the
-# last hold misses, and RVT cells to make LVT on the top's paths that the
-# timing ECO left under the setup margin at SS, in flat OpenSTA sessions of both levels' final netlists and
+# last hold misses, in flat OpenSTA sessions of both levels' final netlists and
 # parasitics; top_swap_apply.tcl swaps them in the routed database, whose
 # wires stay as they are, and the final stage and the GDS are made again. It
 # starts from the timing ECO's results, kept as 6_eco_final.*, since it writes
