@@ -1,21 +1,21 @@
 name,figure,value
 ptc_host,bench_busy_hit_throughput_pct,100
-ptc_host,bench_cycles,5477
+ptc_host,bench_cycles,5494
 ptc_host,bench_hit_latency_max_cycles,9
 ptc_host,bench_hit_throughput_pct,100
 ptc_host,bench_mixed_hit_latency_max_cycles,9
-ptc_host,cell_area_um2,5675.99
+ptc_host,cell_area_um2,5805.48
 ptc_host,core_area_um2,18478.7
 ptc_host,die_area_um2,18692.9
 ptc_host,excepted_endpoints,0
 ptc_host,exceptions,1
-ptc_host,hold_slack_ns,0.00805
+ptc_host,hold_slack_ns,0.007864
 ptc_host,period_ns,1.176
-ptc_host,power_mw,39.7828
-ptc_host,setup_slack_ns,0.007769
-ptc_host,synth_cells,32667
-ptc_host,timed_endpoints,29232
-ptc_host,wire_length_um,313481
+ptc_host,power_mw,39.3979
+ptc_host,setup_slack_ns,0.001681
+ptc_host,synth_cells,33475
+ptc_host,timed_endpoints,29156
+ptc_host,wire_length_um,333843
 ptc_top,bench_busy_hit_throughput_pct,100
 ptc_top,bench_cycles,5477
 ptc_top,bench_hit_latency_max_cycles,9
