@@ -19,8 +19,8 @@ the layout needs only a new GDS. They serve two ends:
   pass; a swap that breaks a hold path goes back.
 
 When the partitions' own sinks already spread further than the skew limit
-less its margin, no arrival of the top's sinks meets the limit, and the
-clock cells are left as they are.
+less its margin at either corner, no arrival of the top's sinks meets the
+limit, and the clock cells are left as they are for skew.
 
 Each round runs top_swap_probe.tcl in four OpenSTA sessions, mode func, with
 the swaps so far: both levels flat (netlists and parasitics) at SS and FF,
@@ -66,7 +66,7 @@ def parse_args():
         parser.add_argument(f"--libs-{corner}", required=True)
         parser.add_argument(f"--top-libs-{corner}", required=True,
                             help="the top's flow libraries, the partition's view among them")
-    parser.add_argument("--rounds", type=int, default=12)
+    parser.add_argument("--rounds", type=int, default=6)
     parser.add_argument("--skew-double", type=float, default=12.0,
                         help="a sink owed at least this much (ps) may get two slower cells in a round")
     parser.add_argument("--skew-limit", type=float, default=100.0)
@@ -283,9 +283,10 @@ def main():
         # State of this round
         state = {}
         owed = {}
+        spans = {c: skew_window(args, data[c]["sinks"])[3] for c in CORNERS}
+        chase = not args.no_skew and max(spans.values()) <= args.skew_limit - args.skew_margin
         for corner in CORNERS:
             floor, ceil, skew, span = skew_window(args, data[corner]["sinks"])
-            chase = not args.no_skew and span <= args.skew_limit - args.skew_margin
             low = [s for s in data[corner]["sinks"] if chase and s["level"] == "top" and s["mean"] < floor]
             high = [s for s in data[corner]["sinks"] if chase and s["level"] == "top" and s["mean"] > ceil]
             holds = [p for p in data[corner]["hold"] if p["slack"] < args.hold_margin
@@ -318,7 +319,7 @@ def main():
                 f" slew or capacitance over limit: {len(data[corner]['drv'])} cells")
             if span > args.skew_limit - args.skew_margin:
                 say(f"  {corner}: the partitions' own sinks spread over {span:.1f} ps, more than the skew limit"
-                    f" less its margin, so the clock cells are left as they are")
+                    f" less its margin, so the clock cells are left as they are for skew")
             if owed_setup:
                 say(f"  {corner}: {len(owed_setup)} setup endpoints owed from before the swaps, worst"
                     f" {min(p['slack'] for p in owed_setup)} ps")
@@ -451,9 +452,11 @@ def main():
                 changed += 1
 
         # Setup, clock: an owed path with no RVT data cell left gets its
-        # capture register clocked later, by the LVT clock cell nearest the
-        # port that the launch register's clock does not pass, two while it
-        # misses by more than --setup-double. Its sinks all move together.
+        # capture register clocked later, by the LVT clock cell nearest that
+        # register which the launch register's clock does not pass, two while
+        # it misses by more than --setup-double. Nearest the register first,
+        # since a cell nearer the port also delays registers whose hold paths
+        # start beside the launch register.
         pushed = set()
         for path in sorted(state["SS"][7], key=lambda p: p["slack"]):
             if any(faster(cell) and name not in forbidden and name not in swaps for name, cell in path["cells"]):
@@ -462,7 +465,7 @@ def main():
             capture = by_inst.get(path["end"].rpartition("/")[0], [])
             if any(n in pushed for n, _ in capture):
                 continue
-            eligible = [(n, c) for n, c in reversed(capture)
+            eligible = [(n, c) for n, c in capture
                         if n not in launch and n not in swaps and n not in forbidden and n not in excluded
                         and twin(c) and not c.startswith("ICG")]
             for name, cell in eligible[:2 if path["slack"] < -args.setup_double else 1]:
