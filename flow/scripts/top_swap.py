@@ -384,8 +384,14 @@ def main():
                 early = [n for n, _ in launch if n in swaps and n not in capture]
                 if early:
                     revert(early[0], f"setup {path['slack']} ps at {corner} to {path['end']}, launch clock")
+        # A setup swap on a hold path under the margin goes back only where
+        # hold repair has no slower data cell left on that path
+        setup_cells = {n for p in state["SS"][7] for n, _ in p["cells"]}
         for corner in CORNERS:
             for path in state[corner][5]:
+                if any(twin(cell) and name not in swaps and name not in forbidden and name not in setup_cells
+                       for name, cell in path["cells"]):
+                    continue
                 for name, _ in path["cells"] + by_inst.get(path["end"].rpartition("/")[0], []):
                     if name in swaps and swaps[name][2].startswith("setup"):
                         revert(name, f"hold {path['slack']} ps at {corner} to {path['end']}")
@@ -475,7 +481,6 @@ def main():
 
         # Hold: the launch register, else the data cell nearest the end, but
         # none that an owed setup path runs through
-        setup_cells = {n for p in state["SS"][7] for n, _ in p["cells"]}
         for corner in CORNERS:
             for path in state[corner][5]:
                 cells = path["cells"]
