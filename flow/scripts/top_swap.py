@@ -14,9 +14,8 @@ the layout needs only a new GDS. They serve two ends:
 - hold: a path under the hold margin at either corner gets its launch register,
   or else a data cell nearest its end, made slower;
 - setup: a path of the top's own cells under the setup margin at SS gets its
-  RVT data cells made LVT, and once none is left, its capture register's
-  clock made later by a slower clock cell that the launch clock does not
-  pass; a swap that breaks a hold path goes back.
+  RVT data cells made LVT; a swap that breaks a hold path that hold repair
+  cannot mend goes back.
 
 When the partitions' own sinks already spread further than the skew limit
 less its margin at either corner, no arrival of the top's sinks meets the
@@ -73,8 +72,6 @@ def parse_args():
     parser.add_argument("--skew-margin", type=float, default=4.0)
     parser.add_argument("--hold-margin", type=float, default=3.0)
     parser.add_argument("--setup-margin", type=float, default=10.0)
-    parser.add_argument("--setup-double", type=float, default=15.0,
-                        help="an owed setup path missing by more than this (ps) may get two later capture clock cells")
     parser.add_argument("--clock-slew-slow", type=float, default=72.0)
     parser.add_argument("--port-skew", type=float, default=55.0)
     parser.add_argument("--skew-share", type=float, default=0.9)
@@ -392,7 +389,7 @@ def main():
                 if any(twin(cell) and name not in swaps and name not in forbidden and name not in setup_cells
                        for name, cell in path["cells"]):
                     continue
-                for name, _ in path["cells"] + by_inst.get(path["end"].rpartition("/")[0], []):
+                for name, _ in path["cells"]:
                     if name in swaps and swaps[name][2].startswith("setup"):
                         revert(name, f"hold {path['slack']} ps at {corner} to {path['end']}")
         for name in sorted(drv & set(swaps)):
@@ -455,28 +452,6 @@ def main():
                 if name in swaps or name in forbidden or name in excluded or not faster(cell):
                     continue
                 swaps[name] = (faster(cell), cell, f"setup {path['slack']} ps at SS to {path['end']}")
-                changed += 1
-
-        # Setup, clock: an owed path with no RVT data cell left gets its
-        # capture register clocked later, by the LVT clock cell nearest that
-        # register which the launch register's clock does not pass, two while
-        # it misses by more than --setup-double. Nearest the register first,
-        # since a cell nearer the port also delays registers whose hold paths
-        # start beside the launch register.
-        pushed = set()
-        for path in sorted(state["SS"][7], key=lambda p: p["slack"]):
-            if any(faster(cell) and name not in forbidden and name not in swaps for name, cell in path["cells"]):
-                continue
-            launch = {n for n, _ in by_inst.get(path["start"].rpartition("/")[0], [])}
-            capture = by_inst.get(path["end"].rpartition("/")[0], [])
-            if any(n in pushed for n, _ in capture):
-                continue
-            eligible = [(n, c) for n, c in capture
-                        if n not in launch and n not in swaps and n not in forbidden and n not in excluded
-                        and twin(c) and not c.startswith("ICG")]
-            for name, cell in eligible[:2 if path["slack"] < -args.setup_double else 1]:
-                swaps[name] = (twin(cell), cell, f"setup {path['slack']} ps at SS to {path['end']}, capture clock")
-                pushed.add(name)
                 changed += 1
 
         # Hold: the launch register, else the data cell nearest the end, but
