@@ -8,7 +8,7 @@ remap entries, and leave on the east edge with their requester ID and PASID
 remapped. Misses walk a two-level PASID table in host memory. The top level
 `ptc_top` holds four copies of the hardened partition `ptc_host`.
 
-<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 41, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, the AHB-Lite block in the south-east corner, and its three SRAMs">
+<img src="doc/images/ptc_top_routed.png" width="480" alt="ptc_top of run 43, routed: four partitions stacked at R0, the top's cells by unit in the west and east strips beside taps and fill, some of the west port's cells spread into the channels between partitions, the AHB-Lite block in the south-east corner, and its three SRAMs">
 
 ## Release 1.0
 
