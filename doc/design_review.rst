@@ -152,7 +152,12 @@ record yet.
        built by ``make signoff`` from a clean checkout, the pins lie within
        4.1 ps at SS and 5.2 ps at FF, skew over both levels is 95.8 ps at SS
        and 98.3 ps at FF, and insertion 559.7 ps at SS and 401.8 ps at FF
-       (met; runs/26_release.rst). Closed on runs 40 and 41.
+       (met; runs/26_release.rst). Closed on runs 40 and 41. Open again on
+       runs 42 and 43 of the mended RTL: the partition's own sinks spread
+       over 112.5 ps at SS, its stage-5 registers behind one clock gate
+       lying about 85 ps after its median behind a delay buffer of its
+       clock balancing, so no arrival of the top's registers meets the limit
+       (runs/27_mend.rst, signoff/pending).
    * - S1
      - A walk started after an invalidation hits a directory entry that the
        directory-entry cache has not cleared yet, and caches a stale
@@ -285,7 +290,11 @@ record yet.
      - The credit select runs in the west port register on the registered
        header, and a header whose host has no credit goes from there to a
        hold queue of two places. The same trial reads -5.4 ps worst.
-     - The top's sign-off timing in the next layout run, which is pending
+     - The top's sign-off timing of run 43: setup at SS still misses on
+       these paths, from the hold queue's read pointer through the head's
+       host select to the park counts, by -56.1 ps after the timing ECO and
+       by SETUP_SIGNOFF after the threshold-voltage ECO (runs/27_mend.rst).
+       Open (signoff/pending).
    * - F2
      - Binding accesses are blocked while a header is held, so the AHB-Lite
        bus can stall without bound while the full host's memory holds its
@@ -312,6 +321,6 @@ record yet.
        and the interface (Flow of a request) counts a held header from the
        edge that loads it there again on release.
      - The bench's latency check, which counts a held header from its
-       release. As written it allows the wait only to the last header
-       accepted before the port closes, and only if that header's host is
-       full.
+       reload into the west port register, read at the ports: exactly for
+       the last header of the hold queue, and within its window for the
+       first of two (README, Known weaknesses).
