@@ -465,6 +465,28 @@ have a typical view only. DRC is the router's own count.
      - the ECO's routing 0 on its second try (the first stopped on DRT-1231)
      - 35,330
      - 5,488 of the top's own cells
+   * - 42
+     - ptc_host
+     - mended RTL, commit 67ed1f0 (the partition's RTL as at 44d36e0), in ``make signoff``'s chain
+     - final after the timing ECO; SIGNOFF PASS (28 passed) at commit 9739181
+     - +1.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - none
+     - 0 after 7 passes; the ECO's routing 0 on its second try (the first stopped on DRT-1231)
+     - 41,530
+     - 5,806
+   * - 43
+     - ptc_top
+     - mended RTL, commit 44d36e0 on run 42's views, in the same chain; threshold-voltage ECO from 7d20b1f
+     - final after the timing ECO and the threshold-voltage ECO (round 3 of 4, 93 swaps); SIGNOFF OPEN (27 passed, slack and IR open) at commit d1cc543
+     - -12.0 (sign-off)
+     - -18.4
+     - +3.0 (sign-off, FF)
+     - none
+     - the ECO's routing 0 on its second try (the first stopped on DRT-1231)
+     - 47,318
+     - 7,082 of the top's own cells
 
 Records
 -------
@@ -491,3 +513,4 @@ Records
    24_chain
    25_chain
    26_release
+   27_mend
