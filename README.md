@@ -31,68 +31,85 @@ FAIL on the IR item alone, since nothing may stay open at a release
 
 ## Status
 
-The RTL is frozen at commit 53cb798 (doc/plan.rst, RTL freeze). The outlines
-follow from 54% partition utilization of the measured areas (doc/plan.rst,
-Sizes and margins): `ptc_host` is 342.738 x 54.54 um (18,693 um2) and
-`ptc_top` 440.424 x 293.76 um (129,379 um2), both inside the specification's
-die-area goals. `make signoff` builds both levels in dependency order: the
-partition through its ECO, its views, the top on those views through its
-timing and threshold-voltage ECOs, sign-off at both levels, the own checks
-and the hand-off views.
+Release 1.0 failed five rules of the requirements and the interface (the
+level-1 read table, waiting headers across a binding change, the
+waiting-key filter, the completion against the egress queue, and one full
+park pool closing the west port). The RTL is mended on main, each case has a
+bench test that fails on release 1.0 and passes now, and both levels were
+laid out again as partition run 42 and top run 43 (runs/27_mend.rst). The
+outlines are those of release 1.0 (doc/plan.rst, Sizes and margins):
+`ptc_host` is 342.738 x 54.54 um (18,693 um2) and `ptc_top` 440.424 x
+293.76 um (129,379 um2), both inside the specification's die-area goals.
+`make signoff` builds both levels in dependency order: the partition through
+its ECO, its views, the top on those views through its timing and
+threshold-voltage ECOs, sign-off at both levels, the own checks and the
+hand-off views.
 
-Runs 40 and 41 (runs/26_release.rst) gave:
+The partition is signed off. The top is not, and neither is the instance:
 
-- `ptc_host` (run 40): SIGNOFF PASS, 28 checks passed, setup +7.8 ps and hold
-  +8.1 ps, port registers within 48.6 ps of the mean clock arrival at FF
-  (limit 58.8 ps). Its database is bit for bit that of run 39.
-- `ptc_top` (run 41, on run 40's views): SIGNOFF OPEN, 28 checks passed,
-  setup +39.7 ps and hold +3.1 ps at FF; IR open as a fault of the command
-  (VSS 3.37%, VDD 4.79% against 2%, at the node where it draws each
-  partition's current).
-- Own checks: flat setup and hold met in both modes at SS and FF (hold at FF
-  +4.5 ps inside the partitions, +3.1 ps between the levels and inside the
-  top); skew over both levels 95.8 ps at SS and 98.3 ps at FF, partition
-  clock pins within 4.1 and 5.2 ps, insertion 559.7 ps; hold buffers 7.79%
-  of the instance's cell area; SLVT 10.96% of cells; scan shift through all
-  8 chains at each level. The IR sum over both levels misses with
-  sign-off's figure for the top (VDD 5.52%) and meets 3% with `make
-  top-ir-spread`'s (VDD 1.69%, VSS 1.79%).
+- `ptc_host` (run 42): SIGNOFF PASS, 28 checks passed, setup +1.7 ps and hold
+  +7.9 ps, port registers within 51.2 ps of the mean clock arrival at FF
+  (limit 58.8 ps).
+- `ptc_top` (run 43, on run 42's views): SIGNOFF OPEN, 27 checks passed.
+  Setup misses at SS by 12.0 ps on three credit paths of the west port's
+  hold queue (from `u_ingress/hold_read` to `park_count`), which the new
+  west port brought in; hold +3.0 ps at FF. IR stays open as a fault of the
+  command (VSS 3.34%, VDD 4.75% against 2%, at the node where it draws each
+  partition's current), tried again with signoff 1.6d.
+- Own checks: flat setup misses inside the top on the same three paths
+  (-12.0 ps) and meets everywhere else; flat hold met in both modes (at FF
+  +4.0 ps inside the partitions, +3.1 ps between the levels, +3.0 ps inside
+  the top). Skew over both levels misses (112.5 ps at SS, 109.4 ps at FF)
+  and so does insertion (628.3 ps at SS): eleven stage-5 registers of the
+  partition sit about 85 ps after its median behind one delay buffer of its
+  clock balancing, which no arrival of the top's registers can make up.
+  Partition clock pins within 9.3 and 10.2 ps; hold buffers 7.87% of the
+  instance's cell area; SLVT 10.40% of cells; scan shift through all 8
+  chains at each level; four-state pass. The IR sum misses with sign-off's
+  figure for the top (VDD 5.47%) and meets 3% with `make top-ir-spread`'s
+  (VDD 1.69%, VSS 1.59%).
+
+The mends of the next layout are named in runs/27_mend.rst: the queue
+head's host and credit registered ahead of the release, or the west port's
+cells kept together, at the top, and the stage-5 branch of the partition's
+clock balancing.
 
 What is still open is listed in `signoff/pending` with its figure and cause:
-the top's IR item under its `tool:` row, and the IR sum over both levels that
-follows from it. Figures name the run that made them; runs/ has the table of
-runs and the records.
+the top's setup at SS and its flat counterpart, skew over both levels and
+insertion, the top's IR item under its `tool:` row, and the IR sum over both
+levels that follows from it. Figures name the run that made them; runs/ has
+the table of runs and the records.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
-| Hit throughput | 100 hits per 100 cycles | 100 | bench `test=workload` in both sign-off runs, runs 40 and 41 |
-| Hit latency, west to east port register | at most 10 cycles | 9 | bench, runs 40 and 41 |
-| Longest hit in mixed traffic | at most 10 cycles | 9 | bench `test=mixed`, runs 40 and 41 |
-| Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100 | bench `test=pressure`, runs 40 and 41 |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, runs 40 and 41 |
-| Mutants caught (all; control logic) | 85% and 70% | 30 of 30 and 20 of 20 at both levels | sign-off, runs 40 and 41 |
-| No control output unknown after reset | none | none | `make four-state`, runs 40 and 41 and in CI |
-| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 40 |
-| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 41 |
-| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 53.8% (50.5% without them) | `make area-vt`, run 40 |
-| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 41 |
-| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; at the release bars SIGNOFF PASS, 29 passed | run 40, runs/excerpts/ptc_host_run40_signoff.txt |
-| Partition setup and hold, sign-off | 0 or better | setup +7.8 ps, hold +8.1 ps | run 40 |
-| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 48.6 ps at FF, 51.8 ps of slew at TT | run 40 |
-| Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.57% | run 40 |
-| Top sign-off (whole run) | SIGNOFF PASS | OPEN, 28 checks passed; IR open as a fault of the command; at the release bars SIGNOFF FAIL on IR alone | run 41, runs/excerpts/ptc_top_run41_signoff.txt |
-| Top setup and hold, sign-off | 0 or better | setup +39.7 ps, hold +3.1 ps at FF | run 41 |
-| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | 34.1 ps at SS, 52.6 ps of slew at TT | run 41 |
-| Flat setup across both levels | 0 or better | met in both modes at SS and FF: +7.1 ps inside the partitions, +19.4 ps inside the top, +326.2 ps between levels at SS | `make flat-timing`, runs 40 and 41 |
-| Flat hold across both levels | 0 or better | met in both modes: at FF +4.5 ps inside the partitions, +3.1 ps between levels, +3.1 ps inside the top; at SS +13.8, +54.3 and +8.1 ps | `make flat-timing`, runs 40 and 41 |
-| Clock insertion, both levels | at most 600 ps | 559.7 ps at SS (an SRAM of u_host1), 401.8 ps at FF | `make clock-report`, runs 40 and 41 |
-| Clock skew over both levels | at most 100 ps | 95.8 ps at SS, 98.3 ps at FF; partition clock pins within 4.1 ps at SS and 5.2 ps at FF (limit 20) | `make clock-report`, runs 40 and 41 |
-| Hold buffers | under 10% of cell area | partition 7.87%, top 7.49%, instance 7.79% | `make area-vt`, runs 40 and 41 |
-| SLVT share, whole instance | at most 32% of cells | 10.96% of cells | `make area-vt`, runs 40 and 41 |
-| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.79% = 5.52%, VSS 0.57% + 3.37% = 3.94%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.22%), VDD 1.69% and VSS 1.79% | `make ir-sum` and `make top-ir-spread`, runs 40 and 41 |
-| Cells, partition | about 24,000 (first estimate) | 32,667 synthesized, 40,483 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 40 |
-| Cells, top's own | about 14,000 (first estimate) | 26,728 synthesized, 35,330 routed, 5,641 of them hold buffers | run 41 |
-| Scan shift through every chain | every chain | 8 of 8 (partition, 837 or 838 flops), 8 of 8 (top) | `make scan-sim`, runs 40 and 41 |
+| Hit throughput | 100 hits per 100 cycles | 100 | bench `test=workload` in both sign-off runs, runs 42 and 43 |
+| Hit latency, west to east port register | at most 10 cycles | 9 | bench, runs 42 and 43 |
+| Longest hit in mixed traffic | at most 10 cycles | 9 | bench `test=mixed`, runs 42 and 43 |
+| Hits of other hosts while one host has every walk busy | 100 per 100 cycles | 100, while the busy host sends no header (doc/interface.rst, More misses than free walks) | bench `test=pressure`, runs 42 and 43 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off, runs 42 and 43 |
+| Mutants caught (all; control logic) | 85% and 70% | partition 30 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | sign-off, runs 42 and 43 |
+| No control output unknown after reset | none | none | `make four-state`, runs 42 and 43 and in CI |
+| Partition die area | 18,510 to 18,880 um2 | 18,693 um2 (342.738 x 54.54 um) | partition sign-off goals, run 42 |
+| Top die area | 127,800 to 131,000 um2 | 129,379 um2 (440.424 x 293.76 um) | top sign-off goals, run 43 |
+| Partition utilization, clock tree and hold buffers counted | 54% +/- 1 | 54.5% (51.2% without them) | `make area-vt`, run 42 |
+| Channels between partitions | at most 12 um | 10.74 to 10.93 um | `make area-vt`, run 43 |
+| Partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 42, runs/excerpts/ptc_host_run42_signoff.txt |
+| Partition setup and hold, sign-off | 0 or better | setup +1.7 ps, hold +7.9 ps | run 42 |
+| Partition clock, sign-off | port registers within 58.8 ps of the mean, clock slew at most 60 ps | 51.2 ps at FF, 40.8 ps of slew at TT | run 42 |
+| Partition IR drop | 1% per rail | VDD 0.72%, VSS 0.39% | run 42 |
+| Top sign-off (whole run) | SIGNOFF PASS | OPEN, 27 checks passed; setup open, IR open as a fault of the command | run 43, runs/excerpts/ptc_top_run43_signoff.txt |
+| Top setup and hold, sign-off | 0 or better | setup -12.0 ps at SS (3 endpoints, missed), hold +3.0 ps at FF | run 43 |
+| Top clock, sign-off | port registers within 58.8 ps of the mean; clock slew at most 60 ps | 33.3 ps at SS, 57.8 ps of slew at TT | run 43 |
+| Flat setup across both levels | 0 or better | missed inside the top, -12.0 ps at SS on 3 endpoints; +1.7 ps inside the partitions, +386.1 ps between levels | `make flat-timing`, runs 42 and 43 |
+| Flat hold across both levels | 0 or better | met in both modes: at FF +4.0 ps inside the partitions, +3.1 ps between levels, +3.0 ps inside the top; at SS +17.8, +7.4 and +10.0 ps | `make flat-timing`, runs 42 and 43 |
+| Clock insertion, both levels | at most 600 ps | 628.3 ps at SS (missed, `u_host2/slot5_header[76]`), 439.0 ps at FF | `make clock-report`, runs 42 and 43 |
+| Clock skew over both levels | at most 100 ps | 112.5 ps at SS, 109.4 ps at FF (missed); partition clock pins within 9.3 ps at SS and 10.2 ps at FF (limit 20) | `make clock-report`, runs 42 and 43 |
+| Hold buffers | under 10% of cell area | partition 8.20%, top 6.78%, instance 7.87% | `make area-vt`, runs 42 and 43 |
+| SLVT share, whole instance | at most 32% of cells | 10.40% of cells | `make area-vt`, runs 42 and 43 |
+| IR drop of both levels, per rail | at most 3% | from the sign-off reports VDD 0.72% + 4.75% = 5.47%, VSS 0.39% + 3.34% = 3.73%; with the top's drop from `make top-ir-spread` (VDD 0.97%, VSS 1.20%), VDD 1.69% and VSS 1.59% | `make ir-sum` and `make top-ir-spread`, runs 42 and 43 |
+| Cells, partition | about 24,000 (first estimate) | 33,475 synthesized, 41,530 routed; the measured count is the planned size (doc/plan.rst, Cell counts) | run 42 |
+| Cells, top's own | about 14,000 (first estimate) | 37,502 synthesized, 47,318 routed, 6,588 of them hold buffers | run 43 |
+| Scan shift through every chain | every chain | 8 of 8 (partition, 837 flops a chain), 8 of 8 (top) | `make scan-sim`, runs 42 and 43 |
 
 The partition holds eight miss-status entries, so eight walks are outstanding
 per host; this is the count that comes nearest the 24,000-cell estimate, and
@@ -130,33 +147,42 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   nine cycles are checked only within that window. The bench also holds the
   park slots plus two to each key, not to each host, since a header's exit
   from its partition shows at no port.
-- Mutants 15, 22, 26 and 91 of the partition are caught only by the
-  partition-level bench (`tb/ptc_host_tb.sv`), which does not count at a
-  release; the top bench alone catches 27 of 30 and 19 of 20 there.
+- The top's sign-off of run 43 leaves five mutants of its own draw alive
+  (1, 19, 20 and 28 of all, 101 of control: the waiting-key compare of
+  slot 18 and of the header joining the wait list, the wait list's pop, one
+  bus's host copy in the west port, and an entry's wait for a stale entry),
+  so its bench needs better tests there. Mutants 16, 27 and 92 of the
+  partition are caught only by the partition-level bench
+  (`tb/ptc_host_tb.sv`), which does not count at a release; the top bench
+  alone catches 28 of 30 and 19 of 20 there (run 42).
 - The SRAM models have a typical view only, so every slack through an SRAM is
   an estimate with a 10% derate.
-- Skew over both levels is met on runs 40 and 41 with little to spare
-  (98.3 ps at FF against 100). The timing ECO's session reads a partition pin
-  through the partition's timing view, which ends at the pin; the
-  threshold-voltage ECO's flat probe read 100.9 ps at FF before its swaps,
-  which closed the rest. It applied the swaps of its first round (87 cells,
-  worst hold 3.11 ps in its probe), and its own guards still listed 23 of the
-  top's sinks outside its skew window at FF and four clock pins over its
-  72 ps slew guard at SS; sign-off's clock checks pass (runs/26_release.rst).
-- Hold at the top is +3.1 ps at FF in sign-off and flat timing, and no more.
+- The timing ECO's session times new buffers on placement estimates: on
+  run 43 it read -1.15 ps after its repair, and -56.1 ps once they were
+  routed. The threshold-voltage ECO's RVT-to-LVT data swaps recovered that
+  to -12.0 ps and no further, since the top has no faster flavour and
+  resizing needs routing. Its later-capture-clock tries broke hold and were
+  taken out (runs/27_mend.rst).
+- The threshold-voltage ECO leaves the clock cells alone for skew when the
+  partitions' own sinks spread over the limit, as on run 43, whose own
+  guards still list 33 clock pins over their 72 ps slew guard at SS;
+  sign-off's clock slew (57.8 ps at TT against 60) passes.
+- Hold at the top is +3.0 ps at FF in sign-off and flat timing, and no more.
   The timing ECO repairs hold to 5 ps in its session (`ECO_HOLD_MARGIN`); the
-  threshold-voltage ECO then slows clock branches for skew and takes a round
-  of swaps only while its flat probe keeps every hold path at 3 ps or more
-  (`flow/scripts/top_swap.py`, `--hold-margin`), which is the margin left.
+  threshold-voltage ECO takes a round of swaps only while its flat probe
+  keeps every hold path at 3 ps or more (`flow/scripts/top_swap.py`,
+  `--hold-margin`), which is the margin left.
 - The top's sign-off draws the partitions' current from the partition's own
   sign-off run in `build/signoff/ptc_host`. Run without it, as the first
   attempt at run 41's sign-off was, it counts each partition at 0 mW with
   only a note, and read IR drop VDD 0.96% as a pass. `make signoff` runs the
   partition's sign-off first.
 - The timing ECO's routing can stop on pins without access point and start
-  again with those cells' nets, at 10 to 26 minutes a try. Run 41 stopped
-  once (DRT-1231 on `u_egress/queue[14][84]`, SE) and routed on its second
-  try. The cells of earlier stops are named ahead (`ECO_ROUTE_INSTS`).
+  again with those cells' nets, at 10 to 26 minutes a try. Runs 41 and 43
+  stopped once each (DRT-1231 on `u_egress/queue[14][84]` and
+  `u_egress/station_header[189]`, SE) and routed on their second try, as
+  did run 42's partition ECO (`u_park_buffer/slot_header[2094]`, D). The
+  cells of earlier stops are named ahead (`ECO_ROUTE_INSTS`).
 - The flow's stock final report (`6_finish.rpt`) reads the SPEF once for both
   corners, so its fast corner is off sign-off's by a few ps: on run 38 it
   read hold -0.20 ps where sign-off read +3.0 ps. `make top-final-timing`
@@ -167,7 +193,13 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   from before its ECO, with two of the top's keys refreshed by hand
   (runs/21_rebuild.rst). Since runs 35 and 36, `make signoff` builds in
   dependency order, and runs 40 and 41 were built that way from a clean
-  checkout.
+  checkout. Runs 42 and 43 were built by its chain in an empty folder, but
+  the chain was cut once and its last steps run by hand, and one key of the
+  top's timing ECO was written back by hand after a comment-only change
+  (runs/27_mend.rst).
+- Every ECO script in the tree is part of `make signoff` and ran on runs 42
+  and 43; none is kept outside the build. The threshold-voltage ECO of
+  release 1.0 (run 41) is `flow/scripts/top_swap.py` at commit d149365.
 - The partition's own cell report (`6_host_cells.rpt`) misses the hold
   buffers that sit under a unit's path (5,888 of 6,242 on run 32); `make
   area-vt` counts them all.
@@ -195,7 +227,7 @@ is the project's sign-off.
 | `make own-checks` | Flat timing across both levels, the clock arrival report, hold-buffer area, SLVT share, utilization and channel widths, and the IR drop of both levels per rail |
 | `make handoff HANDOFF_RUN=...` | GDS, cut LEF, Liberty per corner, netlists, SPEF per corner, SDC by level, mode and corner, and pin lists in `build/handoff`, with a manifest naming each file's generator and run, from the signed-off databases and without rebuilding them; `make handoff-pins` writes the committed pin orders from them first |
 | `make budget-contexts` | The partition's port budgets in its four placed contexts: worst flat slack across each interface group of each copy beside the partition's own sign-off margin, the four clock pins against the assumed latency, and the Liberty view against flat timing |
-| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 40 and 41, from a clean checkout on 12 threads: 67 minutes for the partition from its sources through its ECO, 3 for the views and the top's floorplan, 1 h 48 min for the top from placement through its threshold-voltage ECO, 27 minutes of top sign-off, 14 of own checks and 6 for IR spread, scan and hand-off; runs/26_release.rst) |
+| `make signoff` | Both levels in dependency order: the partition through its ECO, its views, the top's floorplan and a check that both sign-off configurations feed the grid at its power sources (`tools/power_sources_check.sh`), the partition's sign-off beside the rest of the top's build through its timing and threshold-voltage ECOs, the top's sign-off, the own checks and the hand-off (outside CI; runs 40 and 41, from a clean checkout on 12 threads: 67 minutes for the partition from its sources through its ECO, 3 for the views and the top's floorplan, 1 h 48 min for the top from placement through its threshold-voltage ECO, 27 minutes of top sign-off, 14 of own checks and 6 for IR spread, scan and hand-off; runs/26_release.rst. Runs 42 and 43 took 2 h 37 min for the partition beside bench runs, 2 h 17 min for the top through its final stage, 1 h 40 min for the timing ECO and 30 min for the threshold-voltage ECO; runs/27_mend.rst) |
 | `make top-final-timing` | The top's final timing with the extracted parasitics read for each corner, on the final database as it is |
 | `bash tools/excerpts.sh H T ORIGIN LOG` | The run record's excerpts under `runs/excerpts` (sign-off of each level, own checks, budgets, release bars) from a chain's logs and reports |
 
