@@ -293,7 +293,7 @@ record yet.
      - The top's sign-off timing of run 43: setup at SS still misses on
        these paths, from the hold queue's read pointer through the head's
        host select to the park counts, by -56.1 ps after the timing ECO and
-       by SETUP_SIGNOFF after the threshold-voltage ECO (runs/27_mend.rst).
+       by -12.0 ps after the threshold-voltage ECO (runs/27_mend.rst).
        Open (signoff/pending).
    * - F2
      - Binding accesses are blocked while a header is held, so the AHB-Lite

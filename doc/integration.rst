@@ -11,72 +11,60 @@ that places the instance. The ports and what happens at them are in
 :doc:`interface`, and the design, its floorplan and its clocking are in
 :doc:`plan`.
 
-The figures come from the runs of record, partition run 40 and top run 41,
-from which release 1.0 is made. Each figure below names the run or check
-that gave it. Both levels were built by ``make signoff`` from a clean
-checkout of commit d149365 on 12 threads, the top on the views of run 40.
-The sign-off runs and the checks after them were then run by hand in the same
-checkout with the chain's own commands, because the chain's sign-off steps
-had stopped on a pair of options that the command refuses
-(runs/26_release.rst).
+The figures come from partition run 42 and top run 43, the layouts of the
+RTL as it stands, with the mends to release 1.0 in it. Each figure below
+names the run or check that gave it. The chain of ``make signoff`` built
+both levels in an empty build folder on 12 threads, the top on the views of
+run 42; its last steps were run by hand with the chain's own commands
+(runs/27_mend.rst). Release 1.0 was made from runs 40 and 41. The outlines,
+pins, grid and power sources of runs 42 and 43 are those of runs 40 and 41
+(the pin orders written from both pairs are the same). Where a section below
+still gives a clock arrival, budget context or drop figure of runs 40 and
+41, the record of runs 42 and 43 has theirs where they were measured, and
+``make budget-contexts`` and ``make top-final-timing`` were not run on them.
 
 Status
 ------
 
 The partition is signed off. The top is not, and neither is the instance.
-The top's sign-off of run 41 passes every check that applies to it but the
-static IR drop.
+The top misses setup at SS by 12.0 ps on three paths of the west port, and
+its static IR drop stays open as a fault of the command.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition, run 40
-     - Top, run 41
+     - Partition, run 42
+     - Top, run 43
    * - Sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF OPEN, 28 checks passed, IR open
+     - SIGNOFF OPEN, 27 checks passed, setup and IR open
    * - Worst setup slack, SS
-     - +7.8 ps
-     - +39.7 ps
+     - +1.7 ps
+     - -12.0 ps (3 endpoints, ``u_ingress/park_count``)
    * - Worst hold slack, FF
-     - +8.1 ps
-     - +3.1 ps
+     - +7.9 ps
+     - +3.0 ps
    * - Port registers from the mean clock arrival (at most 58.8 ps)
-     - 48.6 ps at FF
-     - 34.1 ps at SS
+     - 51.2 ps at FF
+     - 33.3 ps at SS
    * - Clock slew at TT (at most 60 ps)
-     - 51.8 ps
-     - 52.6 ps
+     - 40.8 ps
+     - 57.8 ps
    * - Routing
      - no violation
      - no violation
    * - Static IR drop per rail (the level's share)
-     - VDD 0.72%, VSS 0.57% (1%)
-     - VDD 4.79%, VSS 3.37% (2%), open as a fault of the command
+     - VDD 0.72%, VSS 0.39% (1%)
+     - VDD 4.75%, VSS 3.34% (2%), open as a fault of the command
 
 The IR drop is held open as a fault of the command, because its drop run
 draws each partition's whole current at one node (see Power). Both verdicts
-are those of the sign-off runs that wrote the record. The port-register and
-clock-slew figures are those items' worst values in the sign-off reports of
-runs 40 and 41 (runs/26_release.rst).
+are those of the sign-off runs that wrote the record.
 
-Only the IR drop remains open. Up to run 35 the partition's ECO counted
-input budgets from a reference register chosen on estimated wires, clocked
-8.5 ps after the one that sign-off counts from at FF, and so left +1.5 ps of
-hold under the 3 ps that it keeps (``host_hold_margin`` in
-``signoff/pending``). The ECO now reads the constraints afresh on the
-extracted wires before the repair, and run 40 signs off with +8.1 ps of hold
-at FF.
-
-At the release bars, where nothing may stay open, the partition reads
-SIGNOFF PASS with 29 checks passed and the top SIGNOFF FAIL on the IR item
-alone (``signoff run --release`` on the databases of runs 40 and 41).
-Release 1.0 is made from these databases all the same, and it is not signed
-off.
-
-Flat timing across both levels on the extracted parasitics of runs 40 and 41
-(``make flat-timing``) meets setup and hold in both modes at SS and FF:
+Flat timing across both levels on the extracted parasitics of runs 42 and 43
+(``make flat-timing``) meets hold in both modes at SS and FF, and setup
+everywhere but on the top's three paths:
 
 .. list-table::
    :header-rows: 1
@@ -86,22 +74,24 @@ Flat timing across both levels on the extracted parasitics of runs 40 and 41
      - Between levels
      - Inside the top
    * - Setup at SS
-     - +7.1
-     - +326.2
-     - +19.4
+     - +1.7
+     - +386.1
+     - -12.0
    * - Hold at FF
-     - +4.5
+     - +4.0
      - +3.1
-     - +3.1
+     - +3.0
    * - Hold at SS
-     - +13.8
-     - +54.3
-     - +8.1
+     - +17.8
+     - +7.4
+     - +10.0
 
-Mode ``shift`` has the same hold figures, and its setup slack is at least
-1,164.4 ps. The clock report of the same runs meets its limits (see Clock).
-Of the project's own checks on runs 40 and 41, only the IR drop of both
-levels fails, as the sign-off reports give it (see Power).
+Mode ``shift`` meets setup and hold. The clock report of the same runs
+misses skew over both levels (112.5 ps at SS, 109.4 ps at FF, against 100)
+and insertion (628.3 ps at SS, against 600), both at eleven stage-5
+registers of the partition that its clock balancing left late (see Clock).
+The IR drop of both levels fails as the sign-off reports give it (see
+Power).
 
 Four instances in the switch
 ----------------------------
@@ -526,9 +516,9 @@ passed on it, so the instance's IR drop is not signed off. The worst points
 of the spread run on run 41 are in ``u_host1`` (VDD, 6.76 mV) and
 ``u_host3`` (VSS, 8.53 mV).
 
-Sign-off gives 180.5 mW for the instance (top run 41, on the workload test at
-TT in mode ``func``), with each partition counted at the 39.8 mW of partition
-run 40. The SRAMs have only the power that their Liberty and the stated
+Sign-off gives 182.4 mW for the instance (top run 43, on the workload test at
+TT in mode ``func``), with each partition counted at the 39.4 mW of partition
+run 42 (runs 40 and 41: 180.5 and 39.8 mW). The SRAMs have only the power that their Liberty and the stated
 macro figures give, so the power and IR figures are estimates.
 
 Port budgets
