@@ -20,8 +20,9 @@ run 42; its last steps were run by hand with the chain's own commands
 pins, grid and power sources of runs 42 and 43 are those of runs 40 and 41
 (the pin orders written from both pairs are the same). Where a section below
 still gives a clock arrival, budget context or drop figure of runs 40 and
-41, the record of runs 42 and 43 has theirs where they were measured, and
-``make budget-contexts`` and ``make top-final-timing`` were not run on them.
+41, the record of runs 42 and 43 has theirs where they were measured.
+``make budget-contexts`` passes on them, and ``make top-final-timing`` was
+not run on them.
 
 Status
 ------

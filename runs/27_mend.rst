@@ -246,7 +246,8 @@ held ``ptc_ingress.sv`` of commit 67ed1f0, and the netlist's key stayed as
 it was (``netlist.sha1`` unchanged), so no later stage of the partition was
 due. The excerpts are in runs/excerpts/own_checks_run42_43.txt. The hand-off
 (``make handoff HANDOFF_RUN="runs 42 and 43"``) wrote 36 files, and the pin
-orders did not change.
+orders did not change. ``make budget-contexts`` passes in all four sessions
+(``func`` and ``shift`` at SS and FF).
 
 Not run or left alone
 ---------------------
@@ -254,7 +255,7 @@ Not run or left alone
 - The chain as one uninterrupted ``make signoff``: it was cut twice, and the
   threshold-voltage ECO, both sign-off runs, the own checks and the hand-off
   were run with the chain's commands afterwards.
-- ``make budget-contexts`` and ``make top-final-timing`` on these runs.
+- ``make top-final-timing`` on these runs.
 - The top's mutants 1, 19, 20, 28 and 101 survive its bench (the partition's
   bench catches all 30 of its own draw); they are listed in the README.
 - The Murphi models were not updated for the mends or run again.
