@@ -56,7 +56,7 @@
       "+test=reset,reset +seed=10,11",
       "+test=rebind +seed=12",
       "+test=l1_reads,park_hosts,filter +seed=13,14,15",
-      "+test=wait_rebind,inv_egress +seed=16,17"
+      "+test=wait_rebind,inv_egress,wait_head,stale_wait,bus_credit +seed=16,17,18,19,20"
     ]
   },
   "spec": "doc/plan.rst",

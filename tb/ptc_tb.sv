@@ -43,6 +43,14 @@ module ptc_tb;
   localparam int EGRESS_HEADERS = 16;
   localparam int EGRESS_STOP_EDGES = 200;
 
+  // wait_head: delays of the hit after the key's walk ends, from the miss's
+  // move into the free entry to the relookup of the key's waiting header
+  localparam int WAIT_HEAD_FIRST = 0;
+  localparam int WAIT_HEAD_LAST = 40;
+
+  // stale_wait: headers parked behind the entry that goes stale
+  localparam int STALE_PARKED = 6;
+
   // walk_req_id and walk_rsp_id: 4 + log2(MISS_ENTRIES) bits at the default of 8
   localparam int WALK_ID_BITS = 7;
 
@@ -2921,6 +2929,158 @@ module ptc_tb;
     wait_quiet();
   endtask
 
+  // ====================================================================
+  // wait_head: a hit of a key whose one waiting header heads the wait list
+
+  // leaf reads of one place that wait for their response
+  function automatic int reads_waiting(bit [1:0] host, bit [43:0] address);
+    int count = 0;
+    foreach (responses[i])
+      if (!responses[i].stale && responses[i].host == host && responses[i].address == address)
+        count++;
+    return count;
+  endfunction
+
+  // Every entry is held, the pool is full but for two slots, and a miss and
+  // then a header of the first entry's key join the wait list in the two
+  // highest slots but one. The key's walk ends, its entry retires, the miss
+  // moves into the free entry, and the key's header heads the wait list until
+  // its relookup. A hit of the key sent at the given delay must not pass it.
+  task automatic wait_head_round(bit [7:0] bus, int delay);
+    bit [35:0] walking[$];
+    bit [35:0] key;
+    bit [35:0] waiting;
+    longint released;
+    for (int i = 0; i < miss_entries; i++) begin
+      bit [35:0] next = world.new_key(bus);
+      world.build(next, 100, 100, 4'hF);
+      hold_key(next);
+      walking.push_back(next);
+      send_key(next);
+    end
+    key = walking[0];
+    for (int i = 0; i < park_slots - miss_entries - 3; i++)
+      send_key(walking[1 + i % (miss_entries - 1)]);
+    waiting = world.new_key(bus);
+    world.build(waiting, 100, 100, 4'hF);
+    hold_key(waiting);
+    send_key(waiting);
+    send_key(key);
+    foreach (walking[i])
+      wait_key_read(walking[i]);
+    wait_sent();
+    step(40);
+
+    released = edge_count + 1;
+    release_key(key, released);
+    send_key(key, released + delay);
+    wait_sent();
+    step(60);
+    walking.push_back(waiting);
+    foreach (walking[i])
+      if (i > 0)
+        release_key(walking[i], edge_count + 1 + i);
+    wait_quiet();
+    step(RETIRE_MARGIN);
+  endtask
+
+  // Then an invalidation of the host, which must complete although its wait
+  // list held headers, all of them gone since.
+  task automatic test_wait_head();
+    bit [7:0] buses[$];
+    inv_item item;
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    bind_translate(8'h90, 1, buses);
+    foreach (buses[h]) begin
+      for (int delay = WAIT_HEAD_FIRST; delay <= WAIT_HEAD_LAST; delay++)
+        wait_head_round(buses[h], delay);
+      invalidate(SCOPE_HOST, 2'(h), 36'd0, edge_count + 1, item);
+      wait_done(item, 1000, $sformatf("wait_head: host %0d after its wait list emptied", h));
+      wait_quiet();
+    end
+  endtask
+
+  // ====================================================================
+  // stale_wait: a miss that allocates an entry below a stale entry of its key
+
+  // The key's entry is stale with headers parked behind it, and a header sent
+  // after the invalidation takes the entry just below, which another key's
+  // walk has left free; the entries below that stay held. Both walks of the
+  // key end together. The new entry releases only once the stale one has
+  // retired, so its header leaves after all of theirs.
+  task automatic stale_wait_round(bit [7:0] bus, int below);
+    bit [1:0] host = world.bus_host[bus];
+    bit [35:0] fillers[$];
+    bit [35:0] key;
+    inv_item item;
+    longint start;
+    for (int i = 0; i <= below; i++) begin
+      bit [35:0] filler = lone_key(bus);
+      hold_key(filler);
+      fillers.push_back(filler);
+      send_key(filler);
+    end
+    key = lone_key(bus);
+    hold_key(key);
+    send_key(key);
+    foreach (fillers[i])
+      wait_key_read(fillers[i]);
+    wait_key_read(key);
+    stream(key, STALE_PARKED);
+    wait_sent();
+    release_key(fillers[below], edge_count + 1);
+    while (model.pending_of_key(fillers[below]) > 0)
+      step();
+    step(RETIRE_MARGIN);
+
+    invalidate(SCOPE_KEY, host, key, edge_count + 1, item);
+    wait_accepted(item);
+    step(20);
+    send_key(key);
+    start = edge_count;
+    while (reads_waiting(host, world.leaf_at(key)) < 2) begin
+      step();
+      if (edge_count - start > 1000) begin
+        model.fail($sformatf("stale_wait: host %0d did not walk key %h again behind its stale entry", host, key));
+        break;
+      end
+    end
+    release_key(key, edge_count + 1);
+    wait_done(item, 2000, "stale_wait");
+    for (int i = 0; i < below; i++)
+      release_key(fillers[i], edge_count + 1 + i);
+    wait_quiet();
+    step(RETIRE_MARGIN);
+  endtask
+
+  task automatic test_stale_wait();
+    bit [7:0] buses[$];
+    walk_latency_min = 4;
+    walk_latency_max = 12;
+    bind_translate(8'hA8, 1, buses);
+    foreach (buses[h])
+      for (int below = 0; below < miss_entries - 1; below++)
+        stale_wait_round(buses[h], below);
+  endtask
+
+  // ====================================================================
+  // bus_credit: the headers of every bus take the park credits of its host
+
+  // More headers than a pool has slots, bus after bus, each bus bound to a
+  // host at random; a header that took another host's credit would leave that
+  // host without credits for good.
+  task automatic test_bus_credit();
+    for (int b = 0; b < 256; b++) begin
+      bit [7:0] bus = 8'(b);
+      bind_bus(bus, 1'b1, 2'(random.below(4)), MODE_PASS, world.new_dir_base());
+      repeat (park_slots + 4)
+        send_key(world.new_key(bus));
+      wait_sent(2000);
+    end
+    wait_quiet();
+  endtask
+
   // bench settings back to their starting values, for the next test of a run
   task automatic restore_defaults();
     walk_latency_min = 4;
@@ -2988,6 +3148,9 @@ module ptc_tb;
         "filter": test_filter();
         "inv_egress": test_inv_egress();
         "park_hosts": test_park_hosts();
+        "wait_head": test_wait_head();
+        "stale_wait": test_stale_wait();
+        "bus_credit": test_bus_credit();
         default: model.fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
