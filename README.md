@@ -147,11 +147,14 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   nine cycles are checked only within that window. The bench also holds the
   park slots plus two to each key, not to each host, since a header's exit
   from its partition shows at no port.
-- The top's sign-off of run 43 leaves five mutants of its own draw alive
-  (1, 19, 20 and 28 of all, 101 of control: the waiting-key compare of
-  slot 18 and of the header joining the wait list, the wait list's pop, one
-  bus's host copy in the west port, and an entry's wait for a stale entry),
-  so its bench needs better tests there. Mutants 16, 27 and 92 of the
+- The top's sign-off of run 43 left five mutants of its own draw alive
+  (1, 19, 20 and 28 of all, 101 of control). The bench then gained
+  `wait_head`, `stale_wait` and `bus_credit`, which catch 1, 28 and 101 in a
+  run of design, bench and mutants at commit 6083635 (both benches 15 of
+  15). Mutants 19 (a hit right behind a header of its key that joins the
+  wait list in the same cycle, which may not be reachable from the ports;
+  not proven) and 20 (the wait list's pop clearing other slots' waiting
+  bits, in a slot that the tests have not yet found) still survive. Mutants 16, 27 and 92 of the
   partition are caught only by the partition-level bench
   (`tb/ptc_host_tb.sv`), which does not count at a release; the top bench
   alone catches 28 of 30 and 19 of 20 there (run 42).
