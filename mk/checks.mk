@@ -23,7 +23,7 @@ CHECK_HOST_PARASITICS ?= $(CHECK_HOST_RUN)/parasitics
 CHECK_TOP_PARASITICS ?= $(CHECK_TOP_RUN)/parasitics
 CHECK_HOST_REPORT ?= $(CHECK_HOST_RUN)/report.json
 CHECK_TOP_REPORT ?= $(CHECK_TOP_RUN)/report.json
-CHECK_HOST_VIEWS ?= build/ptc_top/host
+CHECK_HOST_VIEWS ?= build/ptc_top/host_final
 
 # Libraries of a corner: both levels' flow sets, without the partition's own view
 check_flow_libs = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \

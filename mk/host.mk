@@ -52,6 +52,8 @@ host_final_inputs := $(host_stamps)/route.key $(call host_part,final) flow/scrip
 host_eco_inputs   := $(host_stamps)/final.key $(call host_part,eco) flow/scripts/eco_timing.tcl \
                      flow/scripts/eco_route.tcl flow/scripts/eco_constraints.tcl mk/eco.mk \
                      flow/scripts/host_sram_edge_vias.tcl
+host_clock_inputs := $(host_stamps)/eco.key flow/scripts/host_clock_trim.tcl flow/scripts/top_swap_fit.tcl \
+                     flow/scripts/eco_constraints.tcl
 
 # A key holds the hashes of a stage's inputs and is rewritten only when they change
 define host_key
@@ -60,7 +62,7 @@ $(host_stamps)/$(1).key: $$(host_$(1)_inputs) host-force
 	@sha1sum $$(filter-out host-force,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(foreach stage,synth floorplan gp place cts grt route final eco,$(eval $(call host_key,$(stage))))
+$(foreach stage,synth floorplan gp place cts grt route final eco clock,$(eval $(call host_key,$(stage))))
 
 host_missing = $(if $(wildcard $(host_results)/$(1)),,host-force)
 
@@ -122,9 +124,23 @@ $(host_stamps)/eco.done: $(host_stamps)/eco.key | $(host_stamps)/final.done
 	$(call eco_run,$(host_results),$(host_orfs))
 	$(host_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/host_sram_edge_vias.tcl RUN_LOG_NAME_STEM=6_edge_vias
 	$(host_orfs) do-6_report do-gds
+	for kind in odb sdc spef v gds; do cp $(host_results)/6_final.$$kind $(host_results)/6_eco_final.$$kind; done
 	touch $@
 
-.PHONY: host-synth host-floorplan host-gp host-place host-cts host-grt host-route host-final host-eco
+# Clock trim on the ECO's database: the cells that clock only late groups take
+# a faster flavour in place (flow/scripts/host_clock_trim.tcl), and the final
+# views are written again. It starts from the ECO's results, kept as
+# 6_eco_final.*, since it writes 6_final.* itself. A round that costs hold
+# below this margin (ps), or below the ECO's own result, is taken back.
+HOST_CLOCK_TRIM_HOLD_MARGIN := 8
+$(host_stamps)/clock.done: $(host_stamps)/clock.key | $(host_stamps)/eco.done
+	HOST_CLOCK_TRIM_HOLD_MARGIN=$(HOST_CLOCK_TRIM_HOLD_MARGIN) \
+	  $(host_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/host_clock_trim.tcl RUN_LOG_NAME_STEM=6_clock_trim
+	$(call eco_constraints,$(host_results),$(host_orfs))
+	$(host_orfs) do-6_report do-gds
+	touch $@
+
+.PHONY: host-synth host-floorplan host-gp host-place host-cts host-grt host-route host-final host-eco host-clock
 .PHONY: host-check host-force
 host-synth: $(host_stamps)/synth.done
 host-floorplan: $(host_stamps)/floorplan.done
@@ -135,6 +151,7 @@ host-grt: $(host_stamps)/grt.done
 host-route: $(host_stamps)/route.done
 host-final: $(host_stamps)/final.done
 host-eco: $(host_stamps)/eco.done
+host-clock: $(host_stamps)/clock.done
 
 # Floorplan and scan targets, on the globally placed partition
 host-check: host-gp

@@ -39,8 +39,8 @@ handoff_role_FF := fast
 
 # Inputs
 # The GDS files are the ones that signoff/ptc_host.toml and ptc_top.toml name.
-# The partition's views are the ones that the top was built and signed off
-# with, and their key in build/ptc_top must name the partition's final database.
+# The partition's views are the ones that the top was signed off with, and
+# their key in build/ptc_top must name the partition's final database.
 HANDOFF_HOST_GDS = $(HOST_RESULTS)/6_final.gds
 HANDOFF_TOP_GDS = $(TOP_RESULTS)/6_final.gds
 HANDOFF_HOST_PIN_ORDER := doc/ptc_host_pin_order.txt
@@ -48,8 +48,8 @@ HANDOFF_TOP_PIN_ORDER := doc/ptc_top_pin_order.txt
 handoff_run_inputs = $(1)/report.json $(1)/layout/final.odb $(1)/layout/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(corner).spef)
 handoff_inputs = $(call handoff_run_inputs,$(HANDOFF_HOST_RUN)) $(call handoff_run_inputs,$(HANDOFF_TOP_RUN)) \
-  $(HANDOFF_HOST_GDS) $(HANDOFF_TOP_GDS) $(HOST_RESULTS)/6_final.odb $(TOP_BUILD)/abstract.sha1 \
-  $(TOP_VIEWS)/ptc_host.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/ptc_host_$(handoff_role_$(corner)).lib) \
+  $(HANDOFF_HOST_GDS) $(HANDOFF_TOP_GDS) $(HOST_RESULTS)/6_final.odb $(TOP_BUILD)/final_views.sha1 \
+  $(TOP_FINAL_VIEWS)/ptc_host.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL_VIEWS)/ptc_host_$(handoff_role_$(corner)).lib) \
   constraints/ptc_host.sdc $(foreach mode,$(HANDOFF_MODES),constraints/ptc_host_$(mode).sdc) \
   constraints/ptc_top_common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/ptc_top_$(mode).sdc)
 
@@ -92,8 +92,8 @@ handoff:
 	if [ $$missing -gt 0 ]; then \
 	  echo "handoff: $$missing inputs missing. The layouts, their views and their sign-off runs come from make signoff."; \
 	  status=1; \
-	elif ! grep -qxF "$$(sha1sum $(HOST_RESULTS)/6_final.odb)" $(TOP_BUILD)/abstract.sha1; then \
-	  echo "handoff: the partition views in $(TOP_VIEWS) were not written from $(HOST_RESULTS)/6_final.odb"; \
+	elif ! grep -qxF "$$(sha1sum $(HOST_RESULTS)/6_final.odb)" $(TOP_BUILD)/final_views.sha1; then \
+	  echo "handoff: the partition views in $(TOP_FINAL_VIEWS) were not written from $(HOST_RESULTS)/6_final.odb"; \
 	  echo "handoff: the top and its sign-off must be built on the partition as it is (make signoff)"; \
 	  status=1; \
 	fi; \
@@ -122,9 +122,9 @@ handoff:
 	done
 
 # Partition abstract
-	@$(call handoff_copy,$(TOP_VIEWS)/ptc_host.lef,ptc_host/ptc_host.lef,flow/scripts/top_abstract.tcl and host_lef_cutouts.py (make top-abstract),$$HANDOFF_RUN)
+	@$(call handoff_copy,$(TOP_FINAL_VIEWS)/ptc_host.lef,ptc_host/ptc_host.lef,flow/scripts/top_abstract.tcl and host_lef_cutouts.py (make top-final-views),$$HANDOFF_RUN)
 	@for role in $(foreach corner,$(HANDOFF_CORNERS),$(handoff_role_$(corner))); do \
-	  $(call handoff_copy,$(TOP_VIEWS)/ptc_host_$$role.lib,ptc_host/ptc_host_$$role.lib,flow/scripts/top_abstract.tcl (make top-abstract),$$HANDOFF_RUN) || exit 1; \
+	  $(call handoff_copy,$(TOP_FINAL_VIEWS)/ptc_host_$$role.lib,ptc_host/ptc_host_$$role.lib,flow/scripts/top_abstract.tcl (make top-final-views),$$HANDOFF_RUN) || exit 1; \
 	done
 
 # Committed constraints and pin orders
@@ -182,7 +182,7 @@ handoff_lists_TT := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 handoff_lists_FF := FAST_LIB_FILES
 handoff_libs_host = $(call handoff_flow_libs,ptc_host,$(handoff_lists_$(1)))
 handoff_libs_top = $(filter-out %/ptc_host_slow.lib %/ptc_host_fast.lib %/ptc_host_typical.lib, \
-  $(call handoff_flow_libs,ptc_top,$(handoff_lists_$(1)))) $(TOP_VIEWS)/ptc_host_$(handoff_role_$(1)).lib
+  $(call handoff_flow_libs,ptc_top,$(handoff_lists_$(1)))) $(TOP_FINAL_VIEWS)/ptc_host_$(handoff_role_$(1)).lib
 
 # $(call handoff_sdc,LEVEL,RUN) for a target named LEVEL_MODE_CORNER.sdc
 handoff_log = $(HANDOFF_LOGS)/$(notdir $(basename $@)).log

@@ -1,6 +1,6 @@
 # ptc_top through placement, with ptc_host as a hardened block
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final top-eco top-swap \
+.PHONY: top-synth top-abstract top-final-views top-floorplan top-place top-cts top-grt top-route top-final top-eco top-swap \
   top-bumps host-ir-sources top-early top-image top-clean top-force
 
 TOP_BUILD := build/ptc_top
@@ -10,13 +10,18 @@ TOP_CORES ?= 12
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/ptc_top/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES)
 
-# The partition database that the abstract is taken from: 6_final, the routed
-# partition, or 3_place for a trial of the top before it is routed
+# The partition database that the top's layout is built on: 6_eco_final, the
+# routed partition after its timing ECO, or 3_place for a trial of the top
+# before the partition is routed. The partition's clock trim comes after it
+# and moves only sinks inside the partition, so the top's layout stands, and
+# its threshold-voltage ECO, sign-off and hand-off read the views of the
+# final database (TOP_FINAL_VIEWS).
 HOST_RESULTS := build/ptc_host/results/asap7/ptc_host/base
-HOST_ABSTRACT_SOURCE ?= 6_final
-# Only the final stage has extracted parasitics. Named, not found by wildcard,
-# since make reads a wildcard before the partition's run has written the file.
-HOST_ABSTRACT_SPEF = $(if $(filter 6_final,$(HOST_ABSTRACT_SOURCE)),$(HOST_RESULTS)/6_final.spef)
+HOST_ABSTRACT_SOURCE ?= 6_eco_final
+# Only the routed stages have extracted parasitics. Named, not found by
+# wildcard, since make reads a wildcard before the partition's run has written
+# the file.
+HOST_ABSTRACT_SPEF = $(if $(filter 6_%,$(HOST_ABSTRACT_SOURCE)),$(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).spef)
 HOST_FLOW := $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/ptc_host/config.mk
 
@@ -59,28 +64,47 @@ host_libs_slow := SLOW_LIB_FILES
 host_libs_fast := FAST_LIB_FILES
 host_libs_typical := TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
-$(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
-	mkdir -p $(TOP_VIEWS)
-	rm -f $(TOP_VIEWS)/ptc_host_*.latency $(TOP_VIEWS)/ptc_host_*.sinks
-	grep -v '^set_driving_cell' $(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).sdc > $(TOP_VIEWS)/ptc_host.sdc
+# $(call host_views,SOURCE,SPEF,FOLDER)
+define host_views
+	mkdir -p $(3)
+	rm -f $(3)/ptc_host_*.latency $(3)/ptc_host_*.sinks
+	grep -v '^set_driving_cell' $(HOST_RESULTS)/$(1).sdc > $(3)/ptc_host.sdc
 	$(foreach corner,$(TOP_HOST_CORNERS),\
 	  HOST_CORNER=$(corner) HOST_WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
 	  HOST_LIBS="$$($(HOST_FLOW) $(addprefix print-,$(host_libs_$(corner))) | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
-	  HOST_ODB=$(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).odb HOST_SDC=$(TOP_VIEWS)/ptc_host.sdc \
-	  HOST_SPEF=$(HOST_ABSTRACT_SPEF) \
-	  HOST_CLOCK_BUILT=$(if $(filter 3_place,$(HOST_ABSTRACT_SOURCE)),0,1) \
-	  HOST_VIEWS=$(TOP_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  HOST_ODB=$(HOST_RESULTS)/$(1).odb HOST_SDC=$(3)/ptc_host.sdc \
+	  HOST_SPEF=$(2) \
+	  HOST_CLOCK_BUILT=$(if $(filter 3_place,$(1)),0,1) \
+	  HOST_VIEWS=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -exit flow/scripts/top_abstract.tcl \
-	    > $(TOP_VIEWS)/abstract_$(corner).log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS)/abstract_$(corner).log; exit 1; };)
-	$(PYTHON_EXE) flow/scripts/host_lef_cutouts.py $(TOP_VIEWS)/ptc_host.raw.lef $(TOP_VIEWS)/ptc_host.lef \
+	    > $(3)/abstract_$(corner).log 2>&1 \
+	    || { tail -20 $(3)/abstract_$(corner).log; exit 1; };)
+	$(PYTHON_EXE) flow/scripts/host_lef_cutouts.py $(3)/ptc_host.raw.lef $(3)/ptc_host.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 	{ $(foreach corner,$(TOP_HOST_CORNERS),\
-	  echo "$(corner) $$(cat $(TOP_VIEWS)/ptc_host_$(corner).latency 2>/dev/null || echo none)" \
-	    "$$(cat $(TOP_VIEWS)/ptc_host_$(corner).sinks 2>/dev/null)";) } \
-	  > $(TOP_VIEWS)/latency.txt
+	  echo "$(corner) $$(cat $(3)/ptc_host_$(corner).latency 2>/dev/null || echo none)" \
+	    "$$(cat $(3)/ptc_host_$(corner).sinks 2>/dev/null)";) } \
+	  > $(3)/latency.txt
+endef
+
+$(TOP_HOST_VIEWS) &: $(TOP_BUILD)/abstract.sha1
+	$(call host_views,$(HOST_ABSTRACT_SOURCE),$(HOST_ABSTRACT_SPEF),$(TOP_VIEWS))
 
 top-abstract: $(TOP_HOST_VIEWS)
+
+# Views of the partition's final database, after its clock trim, for the
+# top's threshold-voltage ECO, its sign-off and the hand-off
+TOP_FINAL_VIEWS := $(TOP_BUILD)/host_final
+TOP_FINAL_VIEWS_INPUTS := $(HOST_RESULTS)/6_final.odb $(HOST_RESULTS)/6_final.sdc $(HOST_RESULTS)/6_final.spef \
+  flow/ptc_host/config.mk flow/scripts/top_abstract.tcl flow/scripts/host_lef_cutouts.py
+$(eval $(call top_stamp,final_views,$(TOP_FINAL_VIEWS_INPUTS)))
+TOP_HOST_FINAL_VIEWS := $(TOP_FINAL_VIEWS)/ptc_host.lef \
+  $(foreach corner,$(TOP_HOST_CORNERS),$(TOP_FINAL_VIEWS)/ptc_host_$(corner).lib) $(TOP_FINAL_VIEWS)/latency.txt
+
+$(TOP_HOST_FINAL_VIEWS) &: $(TOP_BUILD)/final_views.sha1
+	$(call host_views,6_final,$(HOST_RESULTS)/6_final.spef,$(TOP_FINAL_VIEWS))
+
+top-final-views: $(TOP_HOST_FINAL_VIEWS)
 
 # Floorplan, from the netlist and the partition's abstract
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_HOST_VIEWS) flow/ptc_top/config.mk \
@@ -157,43 +181,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.sha1
 
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# Timing ECO on the routed top: repair on the final stage's parasitics, the
-# changed nets routed again, and the final stage rerun on the result
-# Nets of cells within this distance (um) of a new or resized cell in its row
-# can be routed again too. 0: on the partition (run 23) a halo of 1 um added
-# 909 nets and eight times the router's violations after its first pass, and
-# did not keep pins from losing their access points.
-TOP_ECO_HALO := 0
-TOP_ECO_INPUTS := $(TOP_BUILD)/final.sha1 flow/ptc_top/config.mk flow/ptc_top/eco.mk flow/scripts/eco_timing.tcl \
-  flow/scripts/top_eco_clock.tcl flow/scripts/top_eco_post.tcl flow/scripts/host_sinks.tcl \
-  flow/scripts/eco_route.tcl flow/scripts/eco_constraints.tcl flow/scripts/top_scan_en_paths.tcl \
-  mk/eco.mk mk/top.mk
-$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
-# The ECO's own settings (flow/ptc_top/eco.mk, which reads config.mk first)
-TOP_ECO_FLOW = $(TOP_FLOW) DESIGN_CONFIG=flow/ptc_top/eco.mk ECO_HALO=$(TOP_ECO_HALO)
-
-# One round, as run 27 was made (runs/19_top_eco.rst). The partition's sinks
-# against its insertion, read midway between early and late for each corner
-# in a session of its own (flow/scripts/host_sinks.tcl), set the window that
-# the clock balancing keeps the top's registers in (ECO_HOST_SINKS_* in
-# flow/ptc_top/eco.mk).
-TOP_ECO_HOST := $(TOP_BUILD)/eco_host
-$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(TOP_ECO_HOST)
-	$(foreach corner,slow fast,\
-	  HOST_LIBS="$$($(HOST_FLOW) $(addprefix print-,$(host_libs_$(corner))) | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
-	  HOST_ODB=$(HOST_RESULTS)/$(HOST_ABSTRACT_SOURCE).odb HOST_SDC=$(TOP_VIEWS)/ptc_host.sdc \
-	  HOST_SPEF=$(HOST_ABSTRACT_SPEF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  HOST_SINKS_OUT=$(TOP_ECO_HOST)/ptc_host_$(corner).sinks \
-	  openroad -no_init -no_splash -exit flow/scripts/host_sinks.tcl \
-	    > $(TOP_ECO_HOST)/sinks_$(corner).log 2>&1 \
-	    || { tail -20 $(TOP_ECO_HOST)/sinks_$(corner).log; exit 1; };)
-	$(call eco_run,$(TOP_RESULTS),$(TOP_ECO_FLOW))
-	$(TOP_ECO_FLOW) do-6_report do-gds
-	for kind in odb sdc spef v; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_RESULTS)/6_eco_final.$$kind; done
-	touch $@
-
-top-eco: $(TOP_BUILD)/eco.done
+# The timing ECO on the routed top is in mk/top_eco.mk, which is its key, so
+# that an edit here leaves it standing
 
 # Threshold-voltage ECO on the routed top, after the timing ECO: top_swap.py
 # chooses LVT cells to make RVT, for the clock skew over both levels and the
@@ -207,7 +196,8 @@ top-eco: $(TOP_BUILD)/eco.done
 TOP_SWAP_INPUTS := $(TOP_BUILD)/eco.sha1 flow/scripts/top_swap.py flow/scripts/top_swap_probe.tcl \
   flow/scripts/top_swap_apply.tcl flow/scripts/top_swap_fit.tcl tools/flat_session.tcl \
   constraints/ptc_top_func.sdc \
-  constraints/ptc_top_common.sdc
+  constraints/ptc_top_common.sdc \
+  $(HOST_RESULTS)/6_final.v $(HOST_RESULTS)/6_final.spef $(HOST_RESULTS)/6_final.gds $(TOP_HOST_FINAL_VIEWS)
 $(eval $(call top_stamp,swap,$(TOP_SWAP_INPUTS)))
 TOP_SWAP_OUT := $(TOP_BUILD)/swap
 top_swap_libs = $(sort $(filter-out %/ptc_host_slow.lib %/ptc_host_fast.lib, \
@@ -215,6 +205,10 @@ top_swap_libs = $(sort $(filter-out %/ptc_host_slow.lib %/ptc_host_fast.lib, \
   $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')))
 
 top_flow_libs = $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
+
+# The top's flow with the partition's final views in place of those that its
+# layout was built on
+TOP_FINAL_FLOW = $(TOP_FLOW) HOST_VIEWS=$(TOP_FINAL_VIEWS)
 
 $(TOP_BUILD)/swap.done: $(TOP_BUILD)/swap.sha1 $(TOP_BUILD)/eco.done
 	rm -rf $(TOP_SWAP_OUT)
@@ -225,10 +219,10 @@ $(TOP_BUILD)/swap.done: $(TOP_BUILD)/swap.sha1 $(TOP_BUILD)/eco.done
 	  --libs-SS "$(call top_swap_libs,SLOW)" --libs-FF "$(call top_swap_libs,FAST)" \
 	  --top-libs-SS "$(call top_flow_libs,SLOW)" --top-libs-FF "$(call top_flow_libs,FAST)" \
 	  --odb $(TOP_RESULTS)/6_eco_final.odb
-	SWAP_FILE=$(CURDIR)/$(TOP_SWAP_OUT)/swaps.txt $(TOP_FLOW) run \
+	SWAP_FILE=$(CURDIR)/$(TOP_SWAP_OUT)/swaps.txt $(TOP_FINAL_FLOW) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_swap_apply.tcl RUN_LOG_NAME_STEM=6_swap
-	$(call eco_constraints,$(TOP_RESULTS),$(TOP_FLOW))
-	$(TOP_FLOW) do-6_report do-gds
+	$(call eco_constraints,$(TOP_RESULTS),$(TOP_FINAL_FLOW))
+	$(TOP_FINAL_FLOW) do-6_report do-gds
 	touch $@
 
 top-swap: $(TOP_BUILD)/swap.done

@@ -52,12 +52,12 @@ model = ["models/fakeram7_256x32.v"]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.v"]
 
-# The partition, hardened, with the views that the top was built with
+# The partition, hardened, with the views of its final database
 [[macro]]
 name = "ptc_host"
-lef = "build/ptc_top/host/ptc_host.lef"
+lef = "build/ptc_top/host_final/ptc_host.lef"
 gds = "build/ptc_host/results/asap7/ptc_host/base/6_final.gds"
-lib = { slow = "build/ptc_top/host/ptc_host_slow.lib", typical = "build/ptc_top/host/ptc_host_typical.lib", fast = "build/ptc_top/host/ptc_host_fast.lib" }
+lib = { slow = "build/ptc_top/host_final/ptc_host_slow.lib", typical = "build/ptc_top/host_final/ptc_host_typical.lib", fast = "build/ptc_top/host_final/ptc_host_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

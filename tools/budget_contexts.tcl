@@ -428,7 +428,7 @@ proc arrival {pin} {
 }
 
 set view_insertion {}
-set latency_file [setting BUDGET_HOST_VIEWS $root/build/ptc_top/host]/ptc_host_$host_role.latency
+set latency_file [setting BUDGET_HOST_VIEWS $root/build/ptc_top/host_final]/ptc_host_$host_role.latency
 if {![file readable $latency_file]} {
   fail "the view's insertion is missing: $latency_file is not there"
 } else {
@@ -501,7 +501,7 @@ foreach problem $problems {
 progress "clock pins read"
 
 # Liberty view against flat timing
-set view_library [setting BUDGET_HOST_VIEWS $root/build/ptc_top/host]/ptc_host_$host_role.lib
+set view_library [setting BUDGET_HOST_VIEWS $root/build/ptc_top/host_final]/ptc_host_$host_role.lib
 set view_file $out/budget_contexts/view_${mode}_$corner.tsv
 set view_log $out/budget_contexts/view_${mode}_$corner.log
 set view_slack {}

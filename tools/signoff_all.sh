@@ -3,8 +3,9 @@
 #
 # Every stage is a make target whose keys hold the content of its inputs, so a
 # stage whose inputs are unchanged is not run again. The top is built on the
-# views of the partition's final database, after the partition's ECO, so the
-# partition whose GDS sign-off reads is the one that the top was timed with.
+# views of the partition after its timing ECO. The partition's clock trim then
+# moves only sinks inside it, and the top's threshold-voltage ECO and sign-off
+# read the views of that final database, whose GDS sign-off reads.
 # The partition's sign-off runs beside the top's build. A failed build stage
 # stops the chain, since every later stage reads its result; a failed check
 # does not, and the script fails at the end if any step failed.
@@ -39,12 +40,14 @@ finish() {
   echo "SIGNOFF RUN PASSED"
 }
 
-# Partition through its ECO
+# Partition through its ECO and clock trim
 step host-eco make host-eco || finish
+step host-clock make host-clock || finish
 
 # Views of the partition and the top's floorplan on them, whose grid sets
 # the power sources that both sign-off runs feed
 step top-abstract make top-abstract || finish
+step top-final-views make top-final-views || finish
 step top-floorplan make top-floorplan || finish
 step power-sources bash tools/power_sources_check.sh || finish
 
