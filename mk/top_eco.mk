@@ -21,7 +21,9 @@ TOP_ECO_FLOW = $(TOP_FLOW) DESIGN_CONFIG=flow/ptc_top/eco.mk ECO_HALO=$(TOP_ECO_
 # the clock balancing keeps the top's registers in (ECO_HOST_SINKS_* in
 # flow/ptc_top/eco.mk).
 TOP_ECO_HOST := $(TOP_BUILD)/eco_host
-$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 $(TOP_RESULTS)/6_final.gds
+# The final stage's GDS is order-only, since the threshold-voltage ECO writes
+# it again, and its key (final.sha1) is among this stage's inputs.
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sha1 | $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_ECO_HOST)
 	$(foreach corner,slow fast,\
 	  HOST_LIBS="$$($(HOST_FLOW) $(addprefix print-,$(host_libs_$(corner))) | sed 's/^[A-Z_]*: //' | tr '\n' ' ')" \
