@@ -171,8 +171,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha1
 top-route: $(TOP_RESULTS)/5_route.odb
 
 # Final database, parasitics, netlist and GDS with the partitions' GDS merged
+# The partition's GDS is merged here as the top's layout was built on it. The
+# threshold-voltage ECO merges the final one again, and keys on it.
 TOP_FINAL_INPUTS := $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-  $(HOST_RESULTS)/6_final.gds flow/ptc_top/config.mk flow/scripts/top_layer_rc.tcl
+  $(HOST_RESULTS)/6_eco_final.gds flow/ptc_top/config.mk flow/scripts/top_layer_rc.tcl
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_BUILD)/final.sha1
