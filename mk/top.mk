@@ -206,11 +206,11 @@ top_swap_libs = $(sort $(filter-out %/ptc_host_slow.lib %/ptc_host_fast.lib, \
   $(shell $(HOST_FLOW) print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //') \
   $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')))
 
-top_flow_libs = $(shell $(TOP_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
-
 # The top's flow with the partition's final views in place of those that its
-# layout was built on
-TOP_FINAL_FLOW = $(TOP_FLOW) HOST_VIEWS=$(TOP_FINAL_VIEWS)
+# layout was built on, and with SLVT, which setup swaps may take
+TOP_FINAL_FLOW = $(TOP_FLOW) HOST_VIEWS=$(TOP_FINAL_VIEWS) ASAP7_USE_VT="LVT RVT SLVT"
+
+top_flow_libs = $(shell $(TOP_FINAL_FLOW) -s print-$(1)_LIB_FILES | sed 's/^[A-Z_]*: //')
 
 $(TOP_BUILD)/swap.done: $(TOP_BUILD)/swap.sha1 $(TOP_BUILD)/eco.done
 	rm -rf $(TOP_SWAP_OUT)

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Threshold-voltage ECO of the routed top: which of the top's cells to swap.
 
-The swaps change only cells' threshold flavour (LVT to RVT), whose masters in
-the kit have the same outline and the same pins, so the routed wires stand and
-the layout needs only a new GDS. They serve two ends:
+The swaps change only cells' threshold flavour, whose masters in the kit have
+the same outline and the same pins, so the routed wires stand and the layout
+needs only a new GDS. They serve these ends:
 
 - clock skew over both levels: the top's clock cells on branches that arrive
   earlier than the partitions' latest sink allows (skew limit less a margin)
@@ -14,8 +14,9 @@ the layout needs only a new GDS. They serve two ends:
 - hold: a path under the hold margin at either corner gets its launch register,
   or else a data cell nearest its end, made slower;
 - setup: a path of the top's own cells under the setup margin at SS gets its
-  RVT data cells made LVT; a swap that breaks a hold path that hold repair
-  cannot mend goes back.
+  data cells made one flavour faster each round, RVT to LVT and LVT to SLVT,
+  although the top's own flow maps to LVT and RVT alone; a swap that breaks a
+  hold path that hold repair cannot mend goes back.
 
 When the partitions' own sinks already spread further than the skew limit
 less its margin at either corner, no arrival of the top's sinks meets the
@@ -93,9 +94,11 @@ def twin(cell):
 
 
 def faster(cell):
-    """The faster flavour of a cell within the top's (LVT and RVT), or None."""
+    """The next faster flavour of a cell, or None at SLVT."""
     if cell.endswith("_ASAP7_75t_R"):
         return cell[:-1] + "L"
+    if cell.endswith("_ASAP7_75t_L"):
+        return cell[:-1] + "SL"
     return None
 
 
@@ -446,7 +449,7 @@ def main():
                             changed += 1
                             break
 
-        # Setup: every RVT data cell of an owed path made LVT
+        # Setup: every data cell of an owed path made one flavour faster
         for path in state["SS"][7]:
             for name, cell in path["cells"]:
                 if name in swaps or name in forbidden or name in excluded or not faster(cell):

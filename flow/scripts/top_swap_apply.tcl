@@ -11,6 +11,10 @@ load_design 6_eco_final.odb 6_eco_final.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The top's flow loads LVT and RVT alone, and setup swaps may name SLVT
+# masters, whose LEF is read on first use
+set slvt_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
 set ::swap_fit_sourced 1
 source [file join [file dirname [info script]] top_swap_fit.tcl]
 
@@ -27,6 +31,10 @@ foreach line [split [read $stream] "\n"] {
     set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
   }
   set master [$db findMaster $cell]
+  if {$master eq "NULL" && [string match *_ASAP7_75t_SL $cell]} {
+    read_lef -library $slvt_lef
+    set master [$db findMaster $cell]
+  }
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "swap $name to $cell: no such instance or master"
   }
