@@ -2984,6 +2984,40 @@ module ptc_tb;
     step(RETIRE_MARGIN);
   endtask
 
+  // Every entry is held except that of key number slot, whose walk ends at
+  // once. A miss behind them waits and then moves into that entry, and a
+  // second miss waits alone in the pool place that key's header left. Once
+  // the rest are released and the wait list is empty again, an invalidation
+  // of the host must complete. The pool reuses its lowest free place, so the
+  // sweep over slot takes the lone waiter through the low places.
+  task automatic wait_slot_round(bit [7:0] bus, int slot);
+    bit [1:0] host = world.bus_host[bus];
+    bit [35:0] walking[$];
+    inv_item item;
+    for (int i = 0; i < miss_entries + 2; i++) begin
+      bit [35:0] next = world.new_key(bus);
+      world.build(next, 100, 100, 4'hF);
+      if (i != slot)
+        hold_key(next);
+      walking.push_back(next);
+      if (i != miss_entries + 1)
+        send_key(next);
+    end
+    wait_sent();
+    step(150);
+    send_key(walking[miss_entries + 1]);
+    wait_sent();
+    step(40);
+    foreach (walking[i])
+      if (i != slot)
+        release_key(walking[i], edge_count + 1 + i);
+    wait_quiet();
+    invalidate(SCOPE_HOST, host, 36'd0, edge_count + 1, item);
+    wait_done(item, 1000, $sformatf("wait_head: host %0d after a lone wait in slot %0d", host, slot));
+    wait_quiet();
+    step(RETIRE_MARGIN);
+  endtask
+
   // Then an invalidation of the host, which must complete although its wait
   // list held headers, all of them gone since.
   task automatic test_wait_head();
@@ -2995,6 +3029,8 @@ module ptc_tb;
     foreach (buses[h]) begin
       for (int delay = WAIT_HEAD_FIRST; delay <= WAIT_HEAD_LAST; delay++)
         wait_head_round(buses[h], delay);
+      for (int slot = 0; slot < miss_entries; slot++)
+        wait_slot_round(buses[h], slot);
       invalidate(SCOPE_HOST, 2'(h), 36'd0, edge_count + 1, item);
       wait_done(item, 1000, $sformatf("wait_head: host %0d after its wait list emptied", h));
       wait_quiet();
