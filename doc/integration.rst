@@ -11,43 +11,43 @@ that places the instance. The ports and what happens at them are in
 :doc:`interface`, and the design, its floorplan and its clocking are in
 :doc:`plan`.
 
-The figures come from partition run 42 and top run 43, the layouts of the
+The figures come from partition run 44 and top run 45, the layouts of the
 RTL as it stands, with the mends to release 1.0 in it. Each figure below
 names the run or check that gave it. The chain of ``make signoff`` built
-both levels in an empty build folder on 12 threads, the top on the views of
-run 42; its last steps were run by hand with the chain's own commands
-(runs/27_mend.rst). Release 1.0 was made from runs 40 and 41. The outlines,
-pins, grid and power sources of runs 42 and 43 are those of runs 40 and 41
-(the pin orders written from both pairs are the same). Where a section below
-still gives a clock arrival, budget context or drop figure of runs 40 and
-41, the record of runs 42 and 43 has theirs where they were measured.
-``make budget-contexts`` passes on them, and ``make top-final-timing`` was
-not run on them.
+both levels in an empty build folder on 12 threads as runs 42 and 43, and
+the partition's clock trim and the top's SLVT setup swaps, two ECOs without
+routing, then made runs 44 and 45 from them (runs/27_mend.rst,
+runs/28_trim.rst). Release 1.0 was made from runs 40 and 41. The outlines,
+pins, grid and power sources of runs 44 and 45 are those of runs 40 and 41.
+Where a section below still gives a clock arrival, budget context or drop
+figure of runs 40 and 41, the records of runs 42 to 45 have theirs where they
+were measured. ``make budget-contexts`` passes on runs 44 and 45, and ``make
+top-final-timing`` was not run on them.
 
 Status
 ------
 
-The partition is signed off. The top is not, and neither is the instance.
-The top misses setup at SS by 12.0 ps on three paths of the west port, and
-its static IR drop stays open as a fault of the command.
+The partition is signed off. The top is not, and neither is the instance,
+because the top's static IR drop stays open as a fault of the command.
+Every other sign-off check of both levels passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Partition, run 42
-     - Top, run 43
+     - Partition, run 44
+     - Top, run 45
    * - Sign-off verdict
      - SIGNOFF PASS, 28 checks passed
-     - SIGNOFF OPEN, 27 checks passed, setup and IR open
+     - SIGNOFF OPEN, 28 checks passed, IR open
    * - Worst setup slack, SS
      - +1.7 ps
-     - -12.0 ps (3 endpoints, ``u_ingress/park_count``)
+     - +14.6 ps
    * - Worst hold slack, FF
-     - +7.9 ps
+     - +6.4 ps
      - +3.0 ps
    * - Port registers from the mean clock arrival (at most 58.8 ps)
-     - 51.2 ps at FF
+     - 47.1 ps at FF
      - 33.3 ps at SS
    * - Clock slew at TT (at most 60 ps)
      - 40.8 ps
@@ -56,16 +56,15 @@ its static IR drop stays open as a fault of the command.
      - no violation
      - no violation
    * - Static IR drop per rail (the level's share)
-     - VDD 0.72%, VSS 0.39% (1%)
-     - VDD 4.75%, VSS 3.34% (2%), open as a fault of the command
+     - VDD 0.72%, VSS 0.41% (1%)
+     - VDD 4.76%, VSS 3.34% (2%), open as a fault of the command
 
 The IR drop is held open as a fault of the command, because its drop run
 draws each partition's whole current at one node (see Power). Both verdicts
 are those of the sign-off runs that wrote the record.
 
-Flat timing across both levels on the extracted parasitics of runs 42 and 43
-(``make flat-timing``) meets hold in both modes at SS and FF, and setup
-everywhere but on the top's three paths:
+Flat timing across both levels on the extracted parasitics of runs 44 and 45
+(``make flat-timing``) meets setup and hold in both modes at SS and FF:
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +75,8 @@ everywhere but on the top's three paths:
      - Inside the top
    * - Setup at SS
      - +1.7
-     - +386.1
-     - -12.0
+     - +386.2
+     - +14.6
    * - Hold at FF
      - +4.0
      - +3.1
@@ -87,12 +86,11 @@ everywhere but on the top's three paths:
      - +7.4
      - +10.0
 
-Mode ``shift`` meets setup and hold. The clock report of the same runs
-misses skew over both levels (112.5 ps at SS, 109.4 ps at FF, against 100)
-and insertion (628.3 ps at SS, against 600), both at eleven stage-5
-registers of the partition that its clock balancing left late (see Clock).
-The IR drop of both levels fails as the sign-off reports give it (see
-Power).
+The clock report of the same runs gives an insertion of 591.8 ps at SS
+(limit 600) and a skew over both levels of 78.9 ps at SS and 94.3 ps at FF
+(limit 100). The IR drop of both levels fails as the sign-off reports give
+it and meets its limit with the top's drop spread along the partitions'
+straps (see Power).
 
 Four instances in the switch
 ----------------------------

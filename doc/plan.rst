@@ -537,6 +537,12 @@ pin is more than 500 ps from the source and 100 ps stay in hand against the
 partition clock pins, 50 ps inside a partition and 30 ps for the top's own
 branches.
 
+The partition's leaves are evened out with delay buffers on placement
+estimates, which leaves a few gated groups late once routed. After its
+timing ECO, the cells that clock only a late group take a faster flavour in
+place (``make host-clock``), so no wire changes. On run 44 that took the
+partition's latest sink from 393.1 to 356.5 ps after its clock pin at SS.
+
 Every partition port meets a station register of the top beside its pin, so
 one budget serves every port in all four contexts. Times count from the mean
 clock arrival at the partition's registers. A station is clocked within 25 ps

@@ -487,6 +487,28 @@ have a typical view only. DRC is the router's own count.
      - the ECO's routing 0 on its second try (the first stopped on DRT-1231)
      - 47,318
      - 7,082 of the top's own cells
+   * - 44
+     - ptc_host
+     - run 42 with the clock trim (``make host-clock``, 19 cells to a faster flavour), in run 42's build folder
+     - final after the timing ECO and the clock trim; SIGNOFF PASS (28 passed) at commit 0b694b4
+     - +1.7 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - none
+     - as run 42 (no routing)
+     - 41,530
+     - as run 42
+   * - 45
+     - ptc_top
+     - run 43's layout on run 44's final views; threshold-voltage ECO from aa02c48 with SLVT setup swaps
+     - final after the timing ECO and the threshold-voltage ECO (round 1, 135 swaps); SIGNOFF OPEN (28 passed, IR open) at commit 0b694b4
+     - +14.6 (sign-off)
+     - 0
+     - +3.0 (sign-off, FF)
+     - none
+     - as run 43 (no routing)
+     - 47,318
+     - as run 43
 
 Records
 -------
@@ -514,3 +536,4 @@ Records
    25_chain
    26_release
    27_mend
+   28_trim
