@@ -22,7 +22,8 @@ pins, grid and power sources of runs 44 and 45 are those of runs 40 and 41.
 Where a section below still gives a clock arrival, budget context or drop
 figure of runs 40 and 41, the records of runs 42 to 45 have theirs where they
 were measured. ``make budget-contexts`` passes on runs 44 and 45, and ``make
-top-final-timing`` was not run on them.
+top-final-timing`` on run 45 reads setup +14.59 ps and hold +3.01 ps, as
+sign-off does.
 
 Status
 ------

@@ -177,7 +177,10 @@ Own checks
 At FF the skew runs from ``u_ingress/bus_host[246]`` of the top to the
 clock pin of a data SRAM of ``u_host2``, and at SS from a tag SRAM of
 ``u_host3`` to ``u_host2/slot5_header[76]``, which still gives the
-insertion. The excerpts are in runs/excerpts/own_checks_run44_45.txt.
+insertion. ``make top-final-timing`` on run 45, which now runs with the
+threshold-voltage ECO's flow (SLVT and the partition's final views), reads
+setup +14.59 ps and hold +3.01 ps, as sign-off does. The excerpts are in
+runs/excerpts/own_checks_run44_45.txt.
 
 Hand steps
 ----------
@@ -202,4 +205,3 @@ Not run or left alone
 - ``make signoff`` from an empty folder with these stages in it.
 - The goal of 10 ps of setup margin in the threshold-voltage ECO's probe;
   sign-off reads more than the probe did.
-- ``make top-final-timing`` on these runs.
