@@ -205,3 +205,6 @@ Not run or left alone
 - ``make signoff`` from an empty folder with these stages in it.
 - The goal of 10 ps of setup margin in the threshold-voltage ECO's probe;
   sign-off reads more than the probe did.
+- The top's mutant 19 survives. It was argued unreachable from the ports by
+  hand, not proven (README, Known weaknesses).
+- The Murphi models were not run again.

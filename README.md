@@ -263,7 +263,9 @@ is the project's sign-off.
 Build results go to `build/`, which may be a link to a cache folder. `make ci`
 (`bash .ci/run`) took 10 minutes on 12 cores from a clean checkout of commit
 179c25f with an empty HOME, and 20 minutes on 3 cores at commit e8caac5 beside
-the partition's build of run 40.
+the partition's build of run 40. `bash .ci/run` with an empty HOME, its
+package installation included, took 22 minutes on 12 cores at commit
+98e2b81 and passed.
 
 ## Layout of the repository
 
