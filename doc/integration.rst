@@ -12,18 +12,15 @@ that places the instance. The ports and what happens at them are in
 :doc:`plan`.
 
 The figures come from partition run 44 and top run 45, the layouts of the
-RTL as it stands, with the mends to release 1.0 in it. Each figure below
-names the run or check that gave it. The chain of ``make signoff`` built
-both levels in an empty build folder on 12 threads as runs 42 and 43, and
-the partition's clock trim and the top's SLVT setup swaps, two ECOs without
-routing, then made runs 44 and 45 from them (runs/27_mend.rst,
-runs/28_trim.rst). Release 1.0 was made from runs 40 and 41. The outlines,
-pins, grid and power sources of runs 44 and 45 are those of runs 40 and 41.
-Where a section below still gives a clock arrival, budget context or drop
-figure of runs 40 and 41, the records of runs 42 to 45 have theirs where they
-were measured. ``make budget-contexts`` passes on runs 44 and 45, and ``make
-top-final-timing`` on run 45 reads setup +14.59 ps and hold +3.01 ps, as
-sign-off does.
+RTL as it stands. Each figure below names the run or check that gave it, and
+where a figure was not measured on runs 44 and 45 the text says so. The chain
+of ``make signoff`` built both levels in an empty build folder on 12 threads
+as runs 42 and 43, and the partition's clock trim and the top's SLVT setup
+swaps, two ECOs without routing, then made runs 44 and 45 from them
+(runs/27_mend.rst, runs/28_trim.rst). The outlines, pins, grid and power
+sources are those of release 1.0 (runs 40 and 41). ``make budget-contexts``
+passes on runs 44 and 45, and ``make top-final-timing`` on run 45 reads setup
++14.59 ps and hold +3.01 ps, as sign-off does.
 
 Status
 ------
@@ -121,9 +118,9 @@ hosts to one instance and one local host. For the switch this means:
 Placing the instance
 --------------------
 
-The instance is a hard macro of 440.424 by 293.76 um (129,379 um2 in run
-41). It is built to stand at R0, so that the device side faces west, and its
-pins lie on the die boundary. Signals use M1 to M7, and M8 and M9 carry the
+The instance is a hard macro of 440.424 by 293.76 um (129,379 um2, ``make
+area-vt`` on run 45). It is built to stand at R0, so that the device side
+faces west, and its pins lie on the die boundary. Signals use M1 to M7, and M8 and M9 carry the
 supply mesh, which leaves no layer over the instance for the chip's wires. The
 M4 and M5 pins lie on tracks that start 0.012 um from the instance's origin
 at a pitch of 0.048 um. An origin on a multiple of 0.192 um, a common
@@ -132,7 +129,7 @@ as it does for the partitions inside the top.
 
 Inside, the four partitions (342.738 by 54.54 um each) stand in one column at
 R0 with ``u_host0`` at the north. The channels between them are 10.74 to
-10.93 um wide (``make area-vt`` on run 41, against at most 12 um). The west
+10.93 um wide (``make area-vt`` on run 45, against at most 12 um). The west
 strip (25.92 um) holds the west port, the binding SRAM and the west
 stations, and the east strip (71.766 um) holds the east stations, the egress
 buffer, the walk arbiter, the directory-entry cache and the invalidation
@@ -157,8 +154,8 @@ east, and the fabric's AHB-Lite, the clock, reset and scan are to the south.
      - (25.92, 23.808)
 
 These origins follow from the floorplan settings of the top. No check of
-run 41 reports them as such, but the channel widths that ``make area-vt``
-measured on run 41 agree with them.
+run 45 reports them as such, but the channel widths that ``make area-vt``
+measured on run 45 agree with them.
 
 Pins
 ----
@@ -212,15 +209,16 @@ a name with ``*`` takes its bits from the highest to the lowest.
 
 Every west and east pin is 0.192 by 0.024 um, and every south pin 0.024 by
 0.192 um. The east pins stand 0.62 um apart and the west pins 1.94 um apart.
-The pin order that ``make handoff-pins`` wrote from the layout of run 41
-(``doc/ptc_top_pin_order.txt``) has these spans and counts.
+The pin order that ``make handoff-pins`` wrote from the layouts of runs 44
+and 45 (``doc/ptc_top_pin_order.txt``) has these spans and counts.
 
 The partition's intended pin order is the floorplan input
 ``flow/ptc_host/pin_order.txt``. Inputs from the west stations (``lookup_*``)
 are on its west edge, and its outputs, walk and invalidation pins on its east
 edge, each over about 52 um at the middle of the edge on M4 and M6 in turn.
 Scan, reset and clock are on its south edge, 37.9 um from the first pin to
-the last in the pin order written from run 40, with ``clk`` at the middle.
+the last in the pins written from run 44 by ``make handoff``, with ``clk`` at
+the middle.
 
 Clock
 -----
@@ -237,18 +235,21 @@ partitions' registers, and the SRAM clock pins hang on the register tree.
 The top's timing ECO balances the tree again on the routed wires. An early
 partition clock pin is delayed by buffers placed in front of the repeater
 that drives its run net, not at the pin itself, so the pin keeps the slew of
-its run net. The record of runs 40 and 41 (runs/26_release.rst) lists the
-buffers that the ECO placed there. A buffer right at a pin would drive it
-with a sharper edge and speed up the partition's own first stages, which the
-partition's timing view does not show (see What the partition's timing model
-leaves out).
+its run net. Run 45 keeps the timing ECO of run 43, which read the four
+pins at 249.5, 233.0, 257.1 and 247.9 ps at SS on the partition views of
+run 42 and put one ``BUFx4_ASAP7_75t_L`` ahead of ``clk_run_u_host1``
+(runs/excerpts/ptc_top_run43_eco_clock.txt). A buffer right at a pin would
+drive it with a sharper edge and speed up the partition's own first stages,
+which the partition's timing view does not show (see What the partition's
+timing model leaves out).
 
 The instance's port budgets count from the mean clock arrival at its
 registers, not from ``clk``. The chip's registers that trade data with the
 instance should therefore be clocked at that mean arrival, which the chip's
 tree can take as the insertion delay of the ``clk`` pin. The clock report of
-runs 40 and 41 (``make clock-report``, mode ``func``, on the extracted
-parasitics of both levels) gives, in ps:
+runs 44 and 45 (``make clock-report``, mode ``func``, on the extracted
+parasitics of both levels, runs/excerpts/clock_report_run44_45.txt) gives,
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -259,50 +260,52 @@ parasitics of both levels) gives, in ps:
      - Limit
    * - Mean arrival at the top's registers from ``clk``, which the port
        budgets count from
-     - 451.1
-     - 293.8
+     - 493.9
+     - 321.4
      -
    * - Latest arrival at a flop or SRAM clock pin (insertion)
-     - 559.7
-     - 401.8
+     - 591.8
+     - 425.4
      - 600
    * - Skew over both levels
-     - 95.8
-     - 98.3
+     - 78.9
+     - 94.3
      - 100
    * - Spread of the four partition clock pins
-     - 4.1
-     - 5.2
+     - 9.3
+     - 10.2
      - 20 (share)
    * - Latest arrival at each of the four partition clock pins
-     - 247.4 to 251.7
-     - 173.7 to 179.1
+     - 269.5 to 279.4
+     - 192.7 to 204.1
      - 200 (budget)
    * - Insertion inside each partition, from its clock pin to its latest
        sink
-     - 307.5 to 311.8
-     - 220.8 to 222.6
+     - 308.1 to 313.0
+     - 219.2 to 221.5
      - 300 (budget)
 
-Top sign-off counts the port budgets from the mean arrival at the
-registers as well. Skew is taken on each sink's arrival without the OCV
-derates, which is the mean of its early and late arrival.
+Top sign-off of run 45 counts the port budgets from the same mean arrival
+(493.9 ps at SS and 321.4 ps at FF). Skew is taken on each sink's arrival
+without the OCV derates, which is the mean of its early and late arrival.
 
-Insertion meets the limit of 600 ps, with 40.3 ps to spare at SS at way 0's
-data SRAM of ``u_host1``. The skew over both levels meets the limit of
-100 ps at both corners, with 4.2 ps to spare at SS and 1.7 ps at FF. At SS it
-runs from the top's earliest register
-(``u_walk_arbiter/write_pointer[1][0]``, 424.5 ps) to that same SRAM
-(520.3 ps), and at FF from ``u_ingress/s0_header[24]`` to
-``u_host2/u_lookup/valid_bits[975]``. The partition clock pins are 4.1 ps
-apart at SS and 5.2 ps at FF, within the 20 ps that the plan gives them out
-of the 100 ps. At SS ``u_host2`` is reached first (229.9 ps, mean arrival)
-and ``u_host1`` last (234.0 ps). The 200 ps at the pins and the 300 ps inside
-a partition are the plan's split of the 600 ps, and both are exceeded at SS,
-by up to 51.7 ps and 11.8 ps, while at FF both hold. In runs 40 and 41 the
-instance therefore meets the specification's insertion and skew limits, the
-skew with little to spare, and the chip team should balance to the figures
-above rather than to the budgets.
+Insertion meets the limit of 600 ps, with 8.2 ps to spare at SS at the
+partition register ``u_host2/slot5_header[76]``. The skew over both levels
+meets the limit of 100 ps at both corners, with 21.1 ps to spare at SS and
+5.7 ps at FF. At SS it runs from the way-0 tag SRAM of ``u_host3`` (471.0 ps)
+to that same register (549.9 ps), and at FF from the top's register
+``u_ingress/bus_host[246]`` (302.7 ps) to the way-0 data SRAM of ``u_host2``
+(397.0 ps). The partition clock pins are 9.3 ps apart at SS and 10.2 ps at
+FF, within the 20 ps that the plan gives them out of the 100 ps. At SS
+``u_host0`` is reached first (251.4 ps, mean arrival) and ``u_host1`` last
+(260.7 ps), and at FF ``u_host1`` first (180.6 ps) and ``u_host2`` last
+(190.8 ps). The 200 ps at the pins and the 300 ps inside a partition are the
+plan's split of the 600 ps. At SS both are exceeded, by up to 79.4 ps and
+13.0 ps. At FF the pin of ``u_host2`` exceeds 200 ps by 4.1 ps, and the
+insertion inside every partition holds. In runs 44 and 45 the instance
+therefore meets the specification's insertion and skew limits, with little to
+spare in insertion at SS and in skew at FF, and the chip team should balance
+to the figures above rather than to the budgets.
 
 A chip register that is clocked away from the mean arrival moves the budget
 by the same amount. For example, a register that drives ``dev_req_header``
@@ -360,12 +363,10 @@ first one with ``rst_n`` low. The reason is in the register block:
 The master's ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` must be defined
 from the first edge, as they are while the master is in reset. A reset of a
 running instance has no such gap. The four-state simulation
-(``make four-state``, on the synthesized netlists) passed in the chain of
-runs 40 and 41, and the excerpts of those runs keep only its verdict. The
-edge from which each output is known was last recorded in the chain of
-run 38, which saw ``ahb_hreadyout`` known from the second edge,
-``ahb_hresp`` from the third and the other valid and ready outputs from the
-first.
+(``make four-state``, on the synthesized netlists that runs 44 and 45 keep
+from runs 42 and 43) passed, and saw ``ahb_hreadyout`` known from the
+second edge, ``ahb_hresp`` from the third and the other valid and ready
+outputs from the first (runs/excerpts/scan_four_state_run44_45.txt).
 
 Scan
 ----
@@ -378,10 +379,9 @@ open through its test enable, and 0 in ``func``. Shift runs at 100 MHz. The
 scan test holds ``rst_n`` high. Every scan flop of the kit inverts its scan
 input, so a chain inverts once for each flop it passes.
 
-The shift simulation through every chain of the final netlists of runs 40
-and 41 (``make scan-sim``) passed at both levels. The excerpts of those runs
-keep only its verdict, so the chain lengths below are the ones that it
-reported on runs 35 and 38, and were not recorded for runs 40 and 41:
+The shift simulation through every chain of the sign-off netlists of runs 44
+and 45 (``make scan-sim``) passed at both levels and reported these chains
+(runs/excerpts/scan_four_state_run44_45.txt):
 
 .. list-table::
    :header-rows: 1
@@ -392,19 +392,19 @@ reported on runs 35 and 38, and were not recorded for runs 40 and 41:
      - Flops from ``scan_in`` to ``scan_out``
      - Polarity, ``scan_in`` to ``scan_out``
    * - 0, 1, 2, 4, 5, 6
-     - 976
+     - 1,165
      - 837
-     - 4,324
-     - non-inverting
+     - 4,513
+     - inverting
    * - 3, 7
-     - 976
-     - 838
-     - 4,328
+     - 1,166
+     - 837
+     - 4,514
      - non-inverting
 
-Each partition chain alone inverts when it holds 837 flops and does not when
-it holds 838. In functional operation ``scan_en`` must be held at 0, since it
-selects every flop's scan input and holds every clock gate open.
+Every partition chain holds 837 flops and so inverts on its own. In
+functional operation ``scan_en`` must be held at 0, since it selects every
+flop's scan input and holds every clock gate open.
 
 Power
 -----
@@ -452,24 +452,25 @@ third VSS strap, and along a strap VDD starts 25 um and VSS 50 um above its
 south end. A bump is taken as a 16 um pad, so it feeds its strap over 16 um.
 The positions are written from the built grid by
 ``flow/scripts/top_bumps.tcl`` (``make top-bumps``) and are the sources of the
-top's sign-off of static IR drop. The excerpts of run 41 do not list the
-positions. Its sign-off fed VDD at 330 points and VSS at 275, the same counts
-as in run 38, where VDD had 66 bumps on 11 straps from x = 9.68 um, with
-centres from y = 26.07 um, and VSS 55 on 11 straps from x = 28.08 um, with
-centres from y = 51.07 um. The chain of runs 40 and 41 checked the sources of
-both sign-off configurations before either level was signed off
-(runs/26_release.rst). The chip's bumps must feed the instance at these
+top's sign-off of static IR drop, listed under ``[power]`` in
+``signoff/ptc_top.toml``. VDD has 66 bumps on 11 straps from x = 9.68 um,
+with centres from y = 26.071 um, and VSS 55 on 11 straps from x = 28.08 um,
+with centres from y = 51.071 um, each given as five points under its pad.
+The sign-off of run 45 fed VDD at those 330 points and VSS at those 275. The
+chain of runs 42 and 43 checked the sources of both sign-off configurations
+before either level was signed off (runs/27_mend.rst), and runs 44 and 45
+changed no wire of the grid. The chip's bumps must feed the instance at these
 positions or more densely, or the drop below is not what the chip gets.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 since their drops add. The partition has 1%, measured with its M6 straps fed
 only where the top's M7 straps cross them (320 VDD and 310 VSS feed points in
-run 40), and the top has 2%, with each 256x64 SRAM at 2 mW and each smaller
-one at 1.2 mW. The sign-off command draws each partition's whole current at
-one node at its centre, which no grid can make physical for a partition fed
-along its straps, so the top's item stays open as a fault of the command. Our
-own check, ``make top-ir-spread``, spreads each partition's current over 32
-tiles along its straps and stands in for it.
+the sign-off of run 44), and the top has 2%, with each 256x64 SRAM at 2 mW
+and each smaller one at 1.2 mW. The sign-off command draws each partition's
+whole current at one node at its centre, which no grid can make physical for
+a partition fed along its straps, so the top's item stays open as a fault of
+the command. Our own check, ``make top-ir-spread``, spreads each partition's
+current over 32 tiles along its straps and stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -478,47 +479,47 @@ tiles along its straps and stands in for it.
      - VDD
      - VSS
      - Limit
-   * - Partition, at the top's crossings (partition sign-off, run 40)
+   * - Partition, at the top's crossings (partition sign-off, run 44)
      - 0.72
-     - 0.57
+     - 0.41
      - 1
-   * - Top, whole partition current at one node (top sign-off, run 41)
-     - 4.79
-     - 3.37
+   * - Top, whole partition current at one node (top sign-off, run 45)
+     - 4.76
+     - 3.34
      - 2
    * - Top, current spread along the partitions' straps (``make
-       top-ir-spread``, run 41)
+       top-ir-spread``, run 45)
      - 0.97
-     - 1.22
+     - 1.20
      - 2
-   * - Both levels, from the two sign-off reports (``make ir-sum``, runs 40
-       and 41)
-     - 5.52
-     - 3.94
+   * - Both levels, from the two sign-off reports (``make ir-sum``, runs 44
+       and 45)
+     - 5.48
+     - 3.75
      - 3
    * - Both levels, with the spread figure for the top
      - 1.69
-     - 1.79
+     - 1.61
      - 3
 
-The top's sign-off of run 41 reads VDD 4.7946% (33.6 mV) at ``u_host1``
-(197.289, 179.835) and VSS 3.3679% (23.6 mV) at ``u_host3`` (197.289, 48.891),
-the nodes where it draws those partitions' currents, against at most 2%. The
-sign-off run of record reports the item as OPEN under its row in
-``signoff/pending``, and ``signoff run --release`` reports it as FAIL on the
-same figures. Added as the two sign-off reports give them, the levels drop
-5.52% on VDD and 3.94% on VSS, over the limit of 3% on both rails, and
-``make ir-sum`` fails on runs 40 and 41. The top's share in that sum is the
-command's figure, which misses its own 2% on both rails. With the spread
-figure in its place, the levels add to 1.69% and 1.79%, within 3%. That sum
-is our addition of the two figures, and no check of the sign-off command has
-passed on it, so the instance's IR drop is not signed off. The worst points
-of the spread run on run 41 are in ``u_host1`` (VDD, 6.76 mV) and
-``u_host3`` (VSS, 8.53 mV).
+The top's sign-off of run 45 reads VDD 4.7569% (33.3 mV) at ``u_host1``
+(197.289, 179.835) and VSS 3.3409% (23.4 mV) at ``u_host3`` (197.289,
+48.891), the nodes where it draws those partitions' currents, against at most
+2%. The sign-off run of record reports the item as OPEN under its row in
+``signoff/pending``. ``signoff run --release``, which allows no open item,
+was not run on runs 44 and 45. Added as the two sign-off reports give them,
+the levels drop 5.48% on VDD and 3.75% on VSS, over the limit of 3% on both
+rails, and ``make ir-sum`` fails on runs 44 and 45. The top's share in that
+sum is the command's figure, which misses its own 2% on both rails. With the
+spread figure in its place, the levels add to 1.69% and 1.61%, within 3%.
+That sum is our addition of the two figures, and no check of the sign-off
+command has passed on it, so the instance's IR drop is not signed off. The
+worst points of the spread run on run 45 are in ``u_host1`` (VDD, 6.76 mV)
+and ``u_host3`` (VSS, 8.39 mV).
 
-Sign-off gives 182.4 mW for the instance (top run 43, on the workload test at
-TT in mode ``func``), with each partition counted at the 39.4 mW of partition
-run 42 (runs 40 and 41: 180.5 and 39.8 mW). The SRAMs have only the power that their Liberty and the stated
+Sign-off gives 182.7 mW for the instance (top run 45, on the workload test at
+TT in mode ``func``), with each partition counted at the 39.47 mW of partition
+run 44. The SRAMs have only the power that their Liberty and the stated
 macro figures give, so the power and IR figures are estimates.
 
 Port budgets
@@ -555,9 +556,10 @@ change from the mean clock arrival on, and an output changes no earlier than
 that, so the chip meets hold with its own wires and skew. Inputs are timed as
 driven by a BUFx2_ASAP7_75t_R and outputs as loaded with 10 fF. A weaker
 driver or a larger load needs its own check. Note that the top's port
-registers do not all see the clock at the mean arrival. Sign-off of run 41
-holds them within 58.8 ps of it, though its excerpts do not give the margin
-(see Status).
+registers do not all see the clock at the mean arrival. Sign-off of run 45
+holds all 913 of them within 33.3 ps of it at SS, 17.5 ps at TT and 17.1 ps
+at FF, against at most 58.8 ps (see Status;
+runs/excerpts/port_skew_run44_45.txt).
 
 The partition's budgets are internal to the instance, but they are what lets
 one partition netlist serve in all four places. Every partition port meets a
@@ -595,7 +597,8 @@ group of partition ports it gives the worst flat slack across the edge on
 extracted parasitics of both levels (setup at SS, hold at FF, in both modes)
 beside the worst slack that the partition's own sign-off leaves against its
 budget for the same ports. It fails on any negative flat slack, and it
-passed in both modes on runs 40 and 41:
+passed in both modes on runs 44 and 45
+(runs/excerpts/budget_contexts_run44_45.txt):
 
 .. list-table::
    :header-rows: 1
@@ -606,65 +609,67 @@ passed in both modes on runs 40 and 41:
      - Flat hold, FF, worst copy
      - Partition sign-off, FF
    * - Inputs from the west stations
-     - 591.6 (``u_host2``)
-     - 606.6
-     - 3.1 (``u_host1``)
-     - 10.4
+     - 655.7 (``u_host0``)
+     - 650.1
+     - 3.1 (``u_host3``)
+     - 6.4
    * - Outputs to the east stations
-     - 757.6 (``u_host3``)
-     - 685.9
-     - 25.9 (``u_host1``)
-     - 8.1
+     - 746.1 (``u_host2``)
+     - 698.4
+     - 6.0 (``u_host3``)
+     - 12.0
    * - Walk inputs
-     - 801.6 (``u_host0``)
-     - 744.8
-     - 4.9 (``u_host2``)
-     - 13.0
+     - 786.4 (``u_host0``)
+     - 708.2
+     - 3.5 (``u_host2``)
+     - 14.4
    * - Walk outputs
-     - 788.2 (``u_host2``)
-     - 735.8
-     - 25.6 (``u_host1``)
-     - 9.0
+     - 790.3 (``u_host1``)
+     - 711.3
+     - 6.5 (``u_host3``)
+     - 15.7
    * - Invalidation output (``inv_done``)
-     - 843.7 (``u_host0``)
-     - 792.5
-     - 44.7 (``u_host2``)
-     - 11.8
+     - 830.0 (``u_host1``)
+     - 725.7
+     - 31.0 (``u_host0``)
+     - 35.6
    * - Scan inputs
-     - 605.8 (``u_host0``)
-     - 757.4
-     - 58.8 (``u_host0``)
-     - 27.1
+     - 602.2 (``u_host0``)
+     - 744.6
+     - 71.0 (``u_host2``)
+     - 20.1
    * - Scan outputs
-     - 326.2 (``u_host3``)
-     - 673.6
-     - 72.0 (``u_host1``)
-     - 17.9
+     - 386.2 (``u_host3``)
+     - 729.0
+     - 71.0 (``u_host1``)
+     - 28.0
    * - Reset input
-     - 376.7 (``u_host2``)
-     - 451.3
-     - 7.4 (``u_host0``)
-     - 28.8
+     - 277.2 (``u_host3``)
+     - 390.2
+     - 32.1 (``u_host1``)
+     - 54.1
 
 Flat slack is positive for every group of every copy, so the one partition
 netlist meets timing in all four places. The budgets themselves are not kept
 everywhere. Where the worst copy's flat slack is below the partition's own
 margin, the top uses more than its share of the budget for those ports. For
-setup at SS that is 15.0 ps on the west inputs, 151.5 and 347.5 ps on the
-scan inputs and outputs, and 74.7 ps on the reset. For hold at FF it is
-7.2 ps on the west inputs at ``u_host1``, 8.1 ps on the walk inputs at
-``u_host2`` and 21.4 ps on the reset at ``u_host0``. Mode ``shift`` gives the
-same differences, with setup slack over 9 ns. The worst scan output is
+setup at SS that is 142.4 ps on the scan inputs at ``u_host0``, 342.8 ps on
+the scan outputs at ``u_host3`` and 112.9 ps on the reset at ``u_host3``. For
+hold at FF it is 3.4 ps on the west inputs at ``u_host3``, 5.9 ps on the
+east outputs at ``u_host3``, 11.0 ps on the walk inputs at ``u_host2``,
+9.2 ps on the walk outputs at ``u_host3``, 4.6 ps on the invalidation output
+at ``u_host0`` and 22.1 ps on the reset at ``u_host1``. Mode ``shift`` gives
+the same differences, with setup slack over 9 ns. The worst scan output is
 ``u_host3``'s, whose chains end at the instance's ``scan_out`` pins.
 
-In runs 40 and 41 the partition clock pins were reached at 229.9 to 234.0 ps
-at SS (mean of early and late) and 161.7 to 166.9 ps at FF, against the
+In runs 44 and 45 the partition clock pins were reached at 251.4 to 260.7 ps
+at SS (mean of early and late) and 180.6 to 190.8 ps at FF, against the
 200 ps the partition is built for. Since the partition's budgets count from
 its own registers, an arrival away from 200 ps costs no budget as long as the
 top's branches are balanced to the partitions' registers. It only moves the
-insertion, and the limit of 600 ps bounds that. In runs 40 and 41 the
-branches are balanced closely enough to meet the skew limit, with 4.2 ps to
-spare at SS and 1.7 ps at FF (see Clock).
+insertion, and the limit of 600 ps bounds that. In runs 44 and 45 the
+branches are balanced closely enough to meet the skew limit, with 21.1 ps to
+spare at SS and 5.7 ps at FF (see Clock).
 
 What the partition's timing model leaves out
 --------------------------------------------
@@ -680,9 +685,9 @@ partition's netlist at the top and are handed off with it. They leave out:
   arcs start at the partition's clock pin with no source latency and include
   the partition's tree, and the mean arrival at its registers from the clock
   pin is written beside the views for the top's tree to balance against
-  (223.5 ps at SS and 146.7 ps at FF beside the views of run 40). Flat timing
-  of runs 40 and 41 reads 241.2 to 245.3 ps at SS and 155.5 to 157.3 ps at FF
-  for the same figure, depending on the copy.
+  (223.1 ps at SS and 148.6 ps at FF beside the views of run 44). Flat timing
+  of runs 44 and 45 reads 237.3 to 241.8 ps at SS and 154.4 to 156.5 ps at FF
+  for the same figure, depending on the copy (``make budget-contexts``).
 - How the partition's own first stages respond to the edge at its clock pin.
   In run 37 a buffer right at ``u_host0/clk`` drove the pin with a sharper
   edge, and flat timing read the partition's first stages 23 ps faster at SS
@@ -703,14 +708,15 @@ partition's netlist at the top and are handed off with it. They leave out:
 
 ``make budget-contexts`` also times the top alone on the views and compares
 each partition pin with flat timing. Over the 1,764 pins that both time on
-runs 40 and 41, the view's setup slack at SS less the flat one ran from
--36.4 ps (``u_host3/scan_out[1]``) to +86.2 ps (``u_host3/scan_in[7]``), and
-its hold slack at FF less the flat one from -6.1 ps (``u_host0/scan_in[4]``)
-to +34.1 ps (``u_host3/scan_out[1]``). A positive figure means that the view
-is the more optimistic. At the two worst hold pins of each copy, one input
-and one output, the view was 15.5 to 20.3 ps more optimistic than flat
-timing. That is more than the 16 ps that the ECO allows for at all of them
-but ``u_host1/lookup_header[61]``, and flat hold met all the same.
+runs 44 and 45, the view's setup slack at SS less the flat one ran from
+-30.2 ps (``u_host1/result_header[2]``) to +75.3 ps (``u_host1/scan_in[7]``),
+and its hold slack at FF less the flat one from -4.6 ps
+(``u_host0/scan_out[7]``) to +24.4 ps (``u_host1/result_header[2]``). A
+positive figure means that the view is the more optimistic. At the two worst
+hold pins of each copy, one input and one output, the view was 14.9 to
+22.8 ps more optimistic than flat timing. That is more than the 16 ps that
+the ECO allows for at all of them but ``u_host3/lookup_header[7]``, and flat
+hold met all the same (+3.1 ps at worst across the partitions' edges).
 
 Memory side
 -----------
@@ -751,17 +757,22 @@ that sign-off timed, taken from its run folders under ``build/signoff``.
      - Written by
    * - ``ptc_host/ptc_host.gds``
      - Partition layout
-     - OpenROAD flow, final stage after the partition's ECO (``mk/host.mk``)
+     - OpenROAD flow, final stage after the partition's timing ECO and clock
+       trim (``mk/host.mk``)
    * - ``ptc_top/ptc_top.gds``
      - Top layout, with the partition's GDS merged into its four instances
-     - OpenROAD flow, final stage after the top's ECOs (``mk/top.mk``)
+     - OpenROAD flow, final stage after the top's timing and
+       threshold-voltage ECOs (``mk/top.mk``)
    * - ``ptc_host/ptc_host.lef``
-     - Partition abstract, with its pins cut out of the obstructions
-     - ``flow/scripts/top_abstract.tcl`` and ``host_lef_cutouts.py`` (``make top-abstract``)
+     - Partition abstract of the final partition, with its pins cut out of
+       the obstructions
+     - ``flow/scripts/top_abstract.tcl`` and ``host_lef_cutouts.py`` (``make
+       top-final-views``)
    * - ``ptc_host/ptc_host_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Partition timing model at SS, TT and FF, each written in an OpenROAD
-       session of its own corner, from constraints without a driving cell
-     - ``flow/scripts/top_abstract.tcl`` (``make top-abstract``)
+       session of its own corner, from constraints without a driving cell,
+       written from the final partition
+     - ``flow/scripts/top_abstract.tcl`` (``make top-final-views``)
    * - ``ptc_host/ptc_host.v``, ``ptc_top/ptc_top.v``
      - Netlists as signed off, without the cells that have no signal pins
      - ``signoff run``, ``layout/final.v``
@@ -788,14 +799,15 @@ that sign-off timed, taken from its run folders under ``build/signoff``.
        with the commit and both levels' sign-off verdicts
      - ``make handoff`` (``mk/release.mk``)
 
-In the chain of runs 40 and 41, ``make handoff-pins`` and ``make handoff``
-both passed. The manifest lists 36 files and records ``ptc_host`` PASS and
-``ptc_top`` OPEN. It names the commit as d149365-dirty, because ``make
-handoff-pins`` had just rewritten the first lines of the committed pin orders
-in the checkout. The set is the one to integrate with, and the one of release
-1.0, but not a signed-off release.
-The two pin orders written again from runs 40 and 41 differ from those of
-runs 35 and 38 only in their first line, which names the runs.
+On runs 44 and 45, ``make handoff-pins`` and ``make handoff`` both passed.
+The manifest lists 36 files and records ``ptc_host`` PASS and ``ptc_top``
+OPEN. It names the commit as 0b694b4-dirty, because the checkout held changes
+that were committed after it ran, among them the first lines of the pin
+orders, which ``make handoff-pins`` had just rewritten. The set is the one to
+integrate with. It is not a release: the top is not signed off, and
+``signoff run --release`` was not run on runs 44 and 45. The pin orders
+written from runs 44 and 45 differ from those of release 1.0 (runs 40 and
+41) only in their first line, which names the runs.
 
 The committed constraints count the port budgets from the mean clock arrival
 at the registers. They take it from the signoff command's Tcl

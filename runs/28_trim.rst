@@ -180,7 +180,12 @@ clock pin of a data SRAM of ``u_host2``, and at SS from a tag SRAM of
 insertion. ``make top-final-timing`` on run 45, which now runs with the
 threshold-voltage ECO's flow (SLVT and the partition's final views), reads
 setup +14.59 ps and hold +3.01 ps, as sign-off does. The excerpts are in
-runs/excerpts/own_checks_run44_45.txt.
+runs/excerpts/own_checks_run44_45.txt, and the same runs' whole clock
+reports, budget contexts, scan chains and four-state lines in
+clock_report_run44_45.txt, budget_contexts_run44_45.txt and
+scan_four_state_run44_45.txt there, cut from the reports of the same own
+checks. The top's timing ECO of run 43, which run 45 keeps, placed the
+partition clock pins' delay buffer given in ptc_top_run43_eco_clock.txt.
 
 Hand steps
 ----------

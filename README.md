@@ -31,22 +31,16 @@ FAIL on the IR item alone, since nothing may stay open at a release
 
 ## Status
 
-Release 1.0 failed five rules of the requirements and the interface (the
-level-1 read table, waiting headers across a binding change, the
-waiting-key filter, the completion against the egress queue, and one full
-park pool closing the west port). The RTL is mended on main, each case has a
-bench test that fails on release 1.0 and passes now, and both levels were
-laid out again as partition run 42 and top run 43 (runs/27_mend.rst). Two
-ECOs that need no routing then made runs 44 and 45 from them: the
-partition's clock trim, which takes the cells that clock only its late
-groups to a faster flavour, and SLVT setup swaps in the top's
-threshold-voltage ECO (runs/28_trim.rst). The outlines are those of release
-1.0 (doc/plan.rst, Sizes and margins): `ptc_host` is 342.738 x 54.54 um
-(18,693 um2) and `ptc_top` 440.424 x 293.76 um (129,379 um2), both inside
-the specification's die-area goals. `make signoff` builds both levels in
-dependency order: the partition through its timing ECO and clock trim, its
-views, the top on those views through its timing and threshold-voltage
-ECOs, sign-off at both levels, the own checks and the hand-off views.
+Main holds partition run 44 and top run 45, the layouts of the RTL as it
+stands, on the outlines of release 1.0 (doc/plan.rst, Sizes and margins):
+`ptc_host` is 342.738 x 54.54 um (18,693 um2) and `ptc_top` 440.424 x
+293.76 um (129,379 um2), both inside the specification's die-area goals.
+`make signoff` builds both levels in dependency order: the partition through
+its timing ECO and clock trim, its views, the top on those views through its
+timing and threshold-voltage ECOs, sign-off at both levels, the own checks
+and the hand-off views. Runs 44 and 45 were not made by one such call from an
+empty build folder; runs/28_trim.rst gives the steps and those taken by
+hand.
 
 The partition is signed off. The top is not, and so neither is the
 instance, because one sign-off item of the top is still open: its static IR
@@ -73,8 +67,10 @@ top-ir-spread`:
 
 What is still open is listed in `signoff/pending` with its figure and
 cause: the top's IR item under its `tool:` row, and the IR sum over both
-levels that follows from it. Figures name the run that made them; runs/ has
-the table of runs and the records.
+levels that follows from it. Both levels were signed off at commit
+0b694b4. No release has been made from runs 44 and 45: `signoff run
+--release`, at whose bars an open item fails, was not run on them. Figures
+name the run that made them; runs/ has the table of runs and the records.
 
 | Target | Specification | Measured | From |
 | --- | --- | --- | --- |
