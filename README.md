@@ -204,11 +204,13 @@ its estimate. Earlier outlines and runs are in runs/index.rst.
   did run 42's partition ECO (`u_park_buffer/slot_header[2094]`, D). The
   cells of earlier stops are named ahead (`ECO_ROUTE_INSTS`).
 - The flow's stock final report (`6_finish.rpt`) reads the SPEF once for both
-  corners, so its fast corner is off sign-off's by a few ps: on run 38 it
-  read hold -0.20 ps where sign-off read +3.0 ps. `make top-final-timing`
-  reads it for each corner and names the same worst path as sign-off
-  (runs/26_release.rst). The partition's final stage does the same in
-  `6_host_timing.rpt`.
+  corners, so its fast corner is off sign-off's by a few ps (on run 38 it
+  read hold -0.20 ps where sign-off read +3.0 ps). `make top-final-timing`
+  reads it for each corner; on run 45 it reads setup +14.59 ps and hold
+  +3.01 ps at the endpoints where sign-off reads its worst
+  (`u_ingress/s1_bound`, D, and `u_egress/queue[13][48]`, SI). Only the
+  worst endpoints were compared, not the paths one by one. The partition's
+  final stage reads each corner in the same way in `6_host_timing.rpt`.
 - Runs 30 and 31 on the earlier outlines were built on the partition's views
   from before its ECO, with two of the top's keys refreshed by hand
   (runs/21_rebuild.rst). Since runs 35 and 36, `make signoff` builds in
