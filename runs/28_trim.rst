@@ -127,6 +127,10 @@ of record is the third, on the final bench. The partition's sign-off ran
 twice, at the commit before the SLVT swaps and at 0b694b4, with the same
 result; the second is the one in build/signoff. The lines are in
 runs/excerpts/ptc_host_run44_signoff.txt and ptc_top_run45_signoff.txt.
+The top's IR item, open under its ``tool:`` row, was tried again alone on
+run 45 the day after (``signoff run --only ir`` with a folder of its own,
+signoff 1.6d) and read the same figures, VSS 3.3409% and VDD 4.7569%
+(runs/excerpts/ptc_top_run45_ir_retry.txt).
 
 Own checks
 ----------
